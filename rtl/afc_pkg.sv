@@ -23,7 +23,7 @@ package afc_pkg;
   localparam int PILOT_NEW_BIT = 32;
 
   // loop filter gains after reset
-  localparam logic [2:0] KP_RESET = 3'd5;
+  localparam logic [2:0] KP_RESET = 3'd0;
   localparam logic [2:0] KI_RESET = 3'd3;
 
   // scan chains

@@ -2,7 +2,7 @@
 package afc_pkg;
 
   // sizing
-  localparam int USERS = 56;
+  localparam int USERS = 48;
   localparam int LANES = 4;
   localparam int LANE_USERS = USERS / LANES;
   localparam int PATHS = 6;

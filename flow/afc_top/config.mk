@@ -1,0 +1,64 @@
+# Top level
+
+export DESIGN_NAME = afc_top
+export DESIGN_NICKNAME = afc_top
+export PLATFORM = asap7
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_DIR := $(abspath $(LEVEL_DIR)/..)
+export PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+SYNTH_DIR ?= $(PROJECT_ROOT)/build/synth
+
+# Netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/afc_top/afc_top.v
+export SDC_FILE = $(SYNTH_DIR)/afc_top/afc_top.sdc
+
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+partition_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# Libraries: LVT with SLVT for critical paths, partitions by their placed
+# abstracts, one view a corner
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+PARTITIONS = afc_slice afc_loop
+export ADDITIONAL_LEFS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))/$(p).lef)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(call partition_results,$(p))/$(p)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(call partition_results,$(p))/$(p)_fast.lib)
+export ADDITIONAL_LIBS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))/$(p)_slow.lib)
+
+# Floorplan
+#
+# The outline follows from the partitions and the channels between them:
+#   width   10 + 333.288 (slice) + 10 + 74.52 (loop) + 1 = 428.81 um
+#   height  10 + 4 x 47.25 (slices) + 3 x 4 (gaps) + 1   = 212.0 um
+# The core keeps 0.54 um all round, rounded to sites and rows, which gives
+# a die of 428.814 x 212.22 um. Partitions keep a 1 um row halo, so the 4 um
+# gaps between strips still hold two rows for clock buffers.
+export DIE_AREA = 0 0 428.814 212.220
+export CORE_AREA = 0.540 0.540 428.274 211.680
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO = 1 1
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Scan: one chain for each clock
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_insert.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:10 ring_clk:11
+
+# Placement
+export PLACE_DENSITY = 0.60
+# Timing-driven placement rebuffered every channel net again at each of its
+# passes and left 89,000 buffers. The repair after placement does it once.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export NUM_CORES = 4

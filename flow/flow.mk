@@ -1,0 +1,100 @@
+# Layout through placement, one set of targets a level
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+TOOLS_MK ?= $(PROJECT_ROOT)/tools/tools.mk
+include $(TOOLS_MK)
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+SYNTH_DIR ?= $(PROJECT_ROOT)/build/synth
+IMAGE_EXE ?= openroad
+LEVELS = afc_slice afc_loop afc_top
+PARTITIONS = afc_slice afc_loop
+
+# The platform sets its own list after the design's, so it goes on the command line.
+# DFFHQx4 has no scan twin, and the HB delay cells stay out until hold repair.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFL* DFFHQx4* DFFASRHQN*
+
+results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/$(1) \
+  FLOW_BUILD=$(FLOW_BUILD) \
+  SYNTH_DIR=$(SYNTH_DIR) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  -o $(call results,$(1))/1_2_yosys.v \
+  -o $(call results,$(1))/1_2_yosys.sdc
+
+.DEFAULT_GOAL := all
+.PHONY: all partitions
+all: $(addsuffix -image,$(LEVELS))
+partitions: $(addsuffix -abstract,$(PARTITIONS))
+
+define LEVEL_RULES
+
+# Synthesis output, staged where the flow expects it; a new netlist clears
+# every later stage.
+$(call results,$(1))/1_2_yosys.v: $(SYNTH_DIR)/$(1)/$(1).v $(SYNTH_DIR)/$(1)/$(1).sdc
+	mkdir -p $$(dir $$@)
+	rm -f $$(dir $$@)/1_synth.* $$(dir $$@)/2_* $$(dir $$@)/3_*
+	cp $(SYNTH_DIR)/$(1)/$(1).v $$@
+	cp $(SYNTH_DIR)/$(1)/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-def $(1)-report $(1)-image $(1)-clean
+$(1)-floorplan: $(call results,$(1))/1_2_yosys.v
+	$(call orfs,$(1)) floorplan
+
+$(1)-place: $(call results,$(1))/3_place.odb
+
+$(call results,$(1))/3_place.odb: $(call results,$(1))/1_2_yosys.v
+	$(call orfs,$(1)) place
+
+$(1)-def: $(call results,$(1))/3_place.def
+
+$(call results,$(1))/3_place.def: $(call results,$(1))/3_place.odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl DEF_STAGE=3_place
+
+$(1)-report: $(call results,$(1))/3_place.odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/report_place.tcl RUN_LOG_NAME_STEM=3_place_summary
+
+$(1)-image: $(call reports,$(1))/3_place.png
+
+$(call reports,$(1))/3_place.png: $(call results,$(1))/3_place.def
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run OPENROAD_EXE=$(IMAGE_EXE) \
+	  RUN_SCRIPT=$(FLOW_DIR)/common/save_image.tcl RUN_LOG_NAME_STEM=3_place_image \
+	  IMAGE_DEF=$$< IMAGE_FILE=$$@
+
+$(1)-clean:
+	rm -rf $(FLOW_BUILD)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
+
+# Abstracts: one session for each corner
+define ABSTRACT_RULES
+.PHONY: $(1)-abstract
+$(1)-abstract: $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_fast.lib $(call results,$(1))/$(1)_typical.lib
+
+$(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib: $(call results,$(1))/3_place.odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_SOURCE=3_place CORNERS=slow
+
+$(call results,$(1))/$(1)_fast.lib: $(call results,$(1))/$(1)_slow.lib
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_SOURCE=3_place CORNERS=fast
+
+# Sign-off's typical corner reads this one
+$(call results,$(1))/$(1)_typical.lib: $(call results,$(1))/$(1)_slow.lib
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_SOURCE=3_place CORNERS=typical
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call ABSTRACT_RULES,$(level))))
+
+# The top is placed against both partitions' abstracts
+$(call results,afc_top)/1_2_yosys.v: $(foreach p,$(PARTITIONS),$(call results,$(p))/$(p).lef $(call results,$(p))/$(p)_fast.lib $(call results,$(p))/$(p)_typical.lib)

@@ -1,0 +1,78 @@
+{
+  "top": "afc_slice",
+  "files": [
+    "rtl/afc_pkg.sv",
+    "rtl/afc_clock_gate.sv",
+    "rtl/afc_sram_256x64.sv",
+    "rtl/afc_sram_64x28.sv",
+    "rtl/afc_slice_sincos.sv",
+    "rtl/afc_slice_phase.sv",
+    "rtl/afc_lane_context.sv",
+    "rtl/afc_lane.sv",
+    "rtl/afc_slice_roll.sv",
+    "rtl/afc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "afc_tb",
+    "files": [
+      "rtl/afc_sync.sv",
+      "rtl/afc_sram_256x128.sv",
+      "rtl/afc_loop_fifo.sv",
+      "rtl/afc_loop_recip.sv",
+      "rtl/afc_loop.sv",
+      "rtl/afc_reset_sync.sv",
+      "rtl/afc_ring_node.sv",
+      "rtl/afc_config.sv",
+      "rtl/afc_top.sv",
+      "tb/afc_tb_pkg.sv",
+      "tb/afc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=tracking",
+      "+test=pilots",
+      "+test=restart",
+      "+test=rollover",
+      "+test=fewpaths",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=overrun",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/afc_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/afc_slice/config.mk",
+    "sdc": [
+      "constraints/afc_slice_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,67 @@
+include = "signoff/afc_slice.limits.toml"
+design = "designs/afc_slice.json"
+
+[files]
+synth = "build/synth/afc_slice/afc_slice.v"
+def = "build/flow/afc_slice/results/asap7/afc_slice/base/6_final.def"
+gds = "build/flow/afc_slice/results/asap7/afc_slice/base/6_final.gds"
+
+# Memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# The loop's memory, for the top's testbench
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/afc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afc_slice_shift.sdc"]
+
+# Uncertainty where the locked clocks give none
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.027]
+
+# Port budgets, registered on both sides of the boundary
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads at the partition's pins
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["sts_rdata[10]", "sts_rdata[11]", "sts_rdata[12]", "sts_rdata[13]", "sts_rdata[14]", "sts_rdata[15]"]
+reason = "slice registers are at most 10 bits wide, so the upper read data bits are always zero"

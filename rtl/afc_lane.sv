@@ -98,27 +98,59 @@ module afc_lane #(
     assign eligible[c] = active[c] & (|mask[c]);
   end
 
+  // Context selects
+  // The context index has four bits, so with fewer than 16 users some index values have no
+  // context behind them. Bit vectors are read zero-extended and the other selects OR only the
+  // contexts that exist, so a missing context reads 0.
+  localparam int CONTEXTS = 16;
+
+  logic [CONTEXTS-1:0] eligible_all;
+  logic [6:0]          cfg_context;
+  logic [59:0]         cfg_delay;
+
+  assign eligible_all = CONTEXTS'(eligible);
+
+  always_comb begin
+    cfg_context = '0;
+    cfg_delay = '0;
+    for (int c = 0; c < LANE_USERS; c++) begin
+      cfg_context = cfg_context | ({7{cfg_ctx == 4'(c)}} & {mask[c], active[c]});
+      cfg_delay = cfg_delay | ({60{cfg_ctx == 4'(c)}} & delay[c]);
+    end
+  end
+
   // configuration read
   always_ff @(posedge clk) begin
-    if (5'(cfg_ctx) >= 5'(LANE_USERS))
-      cfg_rdata <= '0;
-    else if (cfg_reg == 3'd0)
-      cfg_rdata <= {3'd0, mask[cfg_ctx], active[cfg_ctx]};
+    if (cfg_reg == 3'd0)
+      cfg_rdata <= {3'd0, cfg_context};
     else if (cfg_reg == 3'd7)
       cfg_rdata <= '0;
     else
-      cfg_rdata <= path_delay_of(delay[cfg_ctx], cfg_reg - 3'd1);
+      cfg_rdata <= path_delay_of(cfg_delay, cfg_reg - 3'd1);
   end
 
   // chip counts, kept in pairs of chips, and roll flags
   logic [11:0]           pair_count [LANE_USERS];
   logic [LANE_USERS-1:0] roll_pending;
+  logic [CONTEXTS-1:0]   roll_pending_all;
   logic [3:0]            next_ctx;
+  logic [5:0]            next_mask;
+
+  assign roll_pending_all = CONTEXTS'(roll_pending);
+
+  always_comb begin
+    fetch_pairs = '0;
+    update_pairs = '0;
+    next_mask = '0;
+    for (int c = 0; c < LANE_USERS; c++) begin
+      fetch_pairs = fetch_pairs | ({12{next_ctx == 4'(c)}} & pair_count[c]);
+      update_pairs = update_pairs | ({12{update_ctx == 4'(c)}} & pair_count[c]);
+      next_mask = next_mask | ({6{next_ctx == 4'(c)}} & mask[c]);
+    end
+  end
 
   assign fetch_ctx = next_ctx;
-  assign fetch_pairs = pair_count[next_ctx];
   assign fetch_self_roll = fetch_pairs == 12'd2047;
-  assign update_pairs = pair_count[update_ctx];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < LANE_USERS; c++) begin
@@ -168,8 +200,8 @@ module afc_lane #(
 
   assign search_ctx = search_upper ? upper_ctx : lower_ctx;
   assign any_eligible = |eligible;
-  assign next_ready = next_state == NEXT_READY && eligible[next_ctx];
-  assign fetch_req = next_state == NEXT_REQUEST && eligible[next_ctx] && !roll_pending[next_ctx];
+  assign next_ready = next_state == NEXT_READY && eligible_all[next_ctx];
+  assign fetch_req = next_state == NEXT_REQUEST && eligible_all[next_ctx] && !roll_pending_all[next_ctx];
 
   // pass and current user
   logic        go;
@@ -221,7 +253,7 @@ module afc_lane #(
           if (fetch_grant) begin
             next_state <= NEXT_BUSY;
           end
-          else if (!eligible[next_ctx]) begin
+          else if (!eligible_all[next_ctx]) begin
             next_state <= NEXT_EMPTY;
             search_from <= next_ctx;
           end
@@ -231,7 +263,7 @@ module afc_lane #(
             next_state <= NEXT_READY;
         end
         default: begin
-          if (promote || !eligible[next_ctx]) begin
+          if (promote || !eligible_all[next_ctx]) begin
             next_state <= NEXT_EMPTY;
             search_from <= next_ctx;
           end
@@ -303,8 +335,8 @@ module afc_lane #(
     if (go) begin
       if (promote) begin
         cur_ctx <= next_ctx;
-        cur_mask <= mask[next_ctx];
-        cur_path <= first_path(mask[next_ctx]);
+        cur_mask <= next_mask;
+        cur_path <= first_path(next_mask);
         cur_ant <= 1'b0;
         cur_chip <= 1'b0;
         cur_trig <= next_trig;
@@ -320,6 +352,15 @@ module afc_lane #(
   end
 
   // delay lookup, then sample index s = 4W + 2j - D[p]
+  logic [59:0] cur_delay;
+
+  always_comb begin
+    cur_delay = '0;
+    for (int c = 0; c < LANE_USERS; c++) begin
+      cur_delay = cur_delay | ({60{cur_ctx == 4'(c)}} & delay[c]);
+    end
+  end
+
   logic        lookup_valid;
   logic [3:0]  lookup_ctx;
   logic [2:0]  lookup_path;
@@ -351,7 +392,7 @@ module afc_lane #(
       lookup_path <= cur_path;
       lookup_ant <= cur_ant;
       lookup_index <= {pass_word, cur_chip};
-      lookup_delay <= path_delay_of(delay[cur_ctx], cur_path);
+      lookup_delay <= path_delay_of(cur_delay, cur_path);
       lookup_trig <= cur_chip ? cur_trig[31:16] : cur_trig[15:0];
       issue_ctx <= lookup_ctx;
       issue_path <= lookup_path;
@@ -406,12 +447,64 @@ module afc_lane #(
       word_data <= buffer_rdata;
   end
 
-  // sample select and products
-  logic signed [3:0]  sample_i_value;
-  logic signed [3:0]  sample_q_value;
-  logic signed [7:0]  cosine;
-  logic signed [7:0]  sine;
-  logic [7:0]         sample_byte;
+  // sample select and radix-4 recoding
+  // Each 4-bit sample is stored as two signed digits (-2 .. 2) of {one, two, negative}, so that
+  // a product below is two rows and one add, with the recoding done beside the byte select.
+  // Sine and cosine come as sign and magnitude, and the sign flips both digits.
+  function automatic logic [5:0] digits_of(input logic [3:0] sample);
+    logic [4:0] bits;
+    logic [2:0] group;
+
+    bits = {sample, 1'b0};
+    for (int k = 0; k < 2; k++) begin
+      group = bits[2 * k +: 3];
+      digits_of[3 * k] = group[1] ^ group[0];
+      digits_of[3 * k + 1] = group == 3'b011 || group == 3'b100;
+      digits_of[3 * k + 2] = group[2];
+    end
+  endfunction
+
+  function automatic logic [10:0] product_of(input logic [5:0] digits, input logic [7:0] factor);
+    logic [10:0] single;
+    logic        negative0;
+    logic        negative1;
+    logic [10:0] row0;
+    logic [10:0] row1;
+
+    single = {4'd0, factor[6:0]};
+    negative0 = digits[2] ^ factor[7];
+    negative1 = digits[5] ^ factor[7];
+    row0 = (({11{digits[0]}} & single) | ({11{digits[1]}} & (single << 1))) ^ {11{negative0}};
+    row1 = (({11{digits[3]}} & single) | ({11{digits[4]}} & (single << 1))) ^ {11{negative1}};
+    product_of = (row1 << 2) + row0 + {8'd0, negative1, 1'b0, negative0};
+  endfunction
+
+  logic        sample_valid;
+  logic [7:0]  sample_tag;
+  logic [7:0]  sample_byte;
+  logic [5:0]  sample_i_digits;
+  logic [5:0]  sample_q_digits;
+  logic [15:0] sample_trig;
+
+  assign sample_byte = word_data[8 * word_byte +: 8];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      sample_valid <= 1'b0;
+    else
+      sample_valid <= word_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    sample_tag <= word_tag;
+    sample_i_digits <= digits_of(sample_byte[3:0]);
+    sample_q_digits <= digits_of(sample_byte[7:4]);
+    sample_trig <= word_trig;
+  end
+
+  // products
+  logic [7:0]         cosine;
+  logic [7:0]         sine;
   logic               product_valid;
   logic [7:0]         product_tag;
   logic signed [10:0] product_i_cos;
@@ -419,25 +512,22 @@ module afc_lane #(
   logic signed [10:0] product_q_cos;
   logic signed [10:0] product_i_sin;
 
-  assign sample_byte = word_data[8 * word_byte +: 8];
-  assign sample_i_value = sample_byte[3:0];
-  assign sample_q_value = sample_byte[7:4];
-  assign cosine = word_trig[7:0];
-  assign sine = word_trig[15:8];
+  assign cosine = sample_trig[7:0];
+  assign sine = sample_trig[15:8];
 
   always_ff @(posedge clk) begin
     if (reset)
       product_valid <= 1'b0;
     else
-      product_valid <= word_valid;
+      product_valid <= sample_valid;
   end
 
   always_ff @(posedge clk) begin
-    product_tag <= word_tag;
-    product_i_cos <= sample_i_value * cosine;
-    product_q_sin <= sample_q_value * sine;
-    product_q_cos <= sample_q_value * cosine;
-    product_i_sin <= sample_i_value * sine;
+    product_tag <= sample_tag;
+    product_i_cos <= product_of(sample_i_digits, cosine);
+    product_q_sin <= product_of(sample_q_digits, sine);
+    product_q_cos <= product_of(sample_q_digits, cosine);
+    product_i_sin <= product_of(sample_i_digits, sine);
   end
 
   // yI = xI c + xQ s, yQ = xQ c - xI s, lane output register

@@ -103,7 +103,6 @@ module afc_slice #(
   logic [3:0]  cfg_ctx;
   logic [1:0]  cfg_lane;
   logic [2:0]  cfg_reg;
-  logic        cfg_in_range;
   logic [15:0] cfg_data;
 
   always_ff @(posedge core_clk) begin
@@ -124,7 +123,6 @@ module afc_slice #(
   assign cfg_ctx = cfg_addr_q[8:5];
   assign cfg_lane = cfg_addr_q[4:3];
   assign cfg_reg = cfg_addr_q[2:0];
-  assign cfg_in_range = 5'(cfg_ctx) < 5'(LANE_USERS);
 
   // Context registers clear by loading zero through their open clock gates during reset.
   assign cfg_data = reset ? 16'd0 : cfg_wdata_q;
@@ -155,7 +153,7 @@ module afc_slice #(
       .buf_write       (smp_valid_q),
       .buf_word        (word_count),
       .buf_data        (smp_data_q),
-      .cfg_write       (cfg_valid_q && cfg_write_q && cfg_lane == 2'(l) && cfg_in_range),
+      .cfg_write       (cfg_valid_q && cfg_write_q && cfg_lane == 2'(l)),
       .cfg_ctx         (cfg_ctx),
       .cfg_reg         (cfg_reg),
       .cfg_data        (cfg_data),
@@ -338,7 +336,13 @@ module afc_slice #(
   logic [2:0]  overrun_sum;
   logic [16:0] overrun_next;
 
-  assign overrun_sum = 3'(lane_overrun[0]) + 3'(lane_overrun[1]) + 3'(lane_overrun[2]) + 3'(lane_overrun[3]);
+  always_ff @(posedge core_clk) begin
+    if (reset)
+      overrun_sum <= '0;
+    else
+      overrun_sum <= 3'(lane_overrun[0]) + 3'(lane_overrun[1]) + 3'(lane_overrun[2]) + 3'(lane_overrun[3]);
+  end
+
   assign overrun_next = {1'b0, sts_overrun} + 17'(overrun_sum);
 
   always_ff @(posedge core_clk) begin

@@ -29,7 +29,7 @@ module afc_slice_phase (
   output logic [5:0]   roll_user,
   output logic [27:0]  roll_base,
 
-  // phases of a lane fetch, {sin 1, cos 1, sin 0, cos 0}
+  // phases of a lane fetch, {sin 1, cos 1, sin 0, cos 0}, each {negative, magnitude}
   output logic [3:0]   fetch_done,
   output logic [31:0]  fetch_trig
 );
@@ -98,36 +98,74 @@ module afc_slice_phase (
   assign self_user = read_user;
   assign self_old = read_freq;
 
-  // n * w as pairs * 2w, one partial product for every 4 bits of the pair count, modulo 2^28
+  // word select
+  // The roll's old word is chosen here, a stage ahead of the multiply, so that the select and
+  // its fanout stay out of the partial products.
+  logic        select_valid;
+  logic        select_roll;
+  logic [1:0]  select_lane;
+  logic [5:0]  select_user;
+  logic [11:0] select_pairs;
+  logic [27:0] select_word;
+  logic [27:0] select_base;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      select_valid <= 1'b0;
+    else
+      select_valid <= read_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    select_roll <= read_roll;
+    select_lane <= read_lane;
+    select_user <= read_user;
+    select_pairs <= read_pairs;
+    select_word <= read_roll ? read_old : read_freq;
+    select_base <= read_restart ? 28'd0 : read_base;
+  end
+
+  // B + pairs * 2w modulo 2^28, reduced to a sum and a carry word
+  // The base and the twelve partial products go through a tree of carry-save adders, each
+  // taking the three oldest terms and adding its sum and carry at the end of the list.
+  localparam int ROWS = 13;
+  localparam int TERMS = 3 * ROWS - 4;
+
+  logic [27:0] terms [TERMS];
+
+  always_comb begin
+    terms[0] = select_base;
+    for (int i = 0; i < 12; i++) begin
+      terms[i + 1] = select_pairs[i] ? select_word << (i + 1) : 28'd0;
+    end
+    for (int k = 0; k < ROWS - 2; k++) begin
+      terms[ROWS + 2 * k] = terms[3 * k] ^ terms[3 * k + 1] ^ terms[3 * k + 2];
+      terms[ROWS + 2 * k + 1] = ((terms[3 * k] & terms[3 * k + 1]) | (terms[3 * k] & terms[3 * k + 2]) | (terms[3 * k + 1] & terms[3 * k + 2])) << 1;
+    end
+  end
+
   logic        product_valid;
   logic        product_roll;
   logic [1:0]  product_lane;
   logic [5:0]  product_user;
   logic [27:0] product_word;
-  logic [27:0] product_base;
-  logic [26:0] product_low;
-  logic [22:0] product_middle;
-  logic [18:0] product_high;
-  logic [27:0] word;
-
-  assign word = read_roll ? read_old : read_freq;
+  logic [27:0] product_sum;
+  logic [27:0] product_carry;
 
   always_ff @(posedge clk) begin
     if (reset)
       product_valid <= 1'b0;
     else
-      product_valid <= read_valid;
+      product_valid <= select_valid;
   end
 
   always_ff @(posedge clk) begin
-    product_roll <= read_roll;
-    product_lane <= read_lane;
-    product_user <= read_user;
-    product_word <= word;
-    product_base <= read_restart ? 28'd0 : read_base;
-    product_low <= 27'(read_pairs[3:0] * word[26:0]);
-    product_middle <= 23'(read_pairs[7:4] * word[22:0]);
-    product_high <= 19'(read_pairs[11:8] * word[18:0]);
+    product_roll <= select_roll;
+    product_lane <= select_lane;
+    product_user <= select_user;
+    product_word <= select_word;
+    product_sum <= terms[TERMS - 2];
+    product_carry <= terms[TERMS - 1];
   end
 
   // phases of chips n and n + 1
@@ -136,12 +174,18 @@ module afc_slice_phase (
   logic [1:0]  phase_lane;
   logic [5:0]  phase_user;
   logic [27:0] phase0;
+  logic [7:0]  phase0_mirror;
   logic [9:0]  phase1_index;
+  logic [7:0]  phase1_mirror;
+  logic [27:0] next_sum;
+  logic [27:0] next_carry;
   logic [27:0] sum0;
   logic [27:0] sum1;
 
-  assign sum0 = product_base + {product_low, 1'b0} + {product_middle, 5'd0} + {product_high, 9'd0};
-  assign sum1 = product_base + product_word + {product_low, 1'b0} + {product_middle, 5'd0} + {product_high, 9'd0};
+  assign next_sum = product_sum ^ product_carry ^ product_word;
+  assign next_carry = ((product_sum & product_carry) | (product_sum & product_word) | (product_carry & product_word)) << 1;
+  assign sum0 = product_sum + product_carry;
+  assign sum1 = next_sum + next_carry;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -155,37 +199,49 @@ module afc_slice_phase (
     phase_lane <= product_lane;
     phase_user <= product_user;
     phase0 <= sum0;
+    phase0_mirror <= ~sum0[25:18];
     phase1_index <= sum1[27:18];
+    phase1_mirror <= ~sum1[25:18];
   end
 
   assign roll_valid = phase_valid && phase_roll;
   assign roll_user = phase_user;
   assign roll_base = phase0;
 
-  // sine and cosine, registered in the lane
-  logic signed [7:0] cosine0;
-  logic signed [7:0] sine0;
-  logic signed [7:0] cosine1;
-  logic signed [7:0] sine1;
+  // sine and cosine register
+  // The lanes load their own copy from here, so the table outputs drive one register only.
+  logic [7:0] cosine0;
+  logic [7:0] sine0;
+  logic [7:0] cosine1;
+  logic [7:0] sine1;
 
   afc_slice_sincos u_sincos0 (
     .phase  (phase0[27:18]),
+    .mirror (phase0_mirror),
     .cosine (cosine0),
     .sine   (sine0)
   );
 
   afc_slice_sincos u_sincos1 (
     .phase  (phase1_index),
+    .mirror (phase1_mirror),
     .cosine (cosine1),
     .sine   (sine1)
   );
 
-  assign fetch_trig = {sine1, cosine1, sine0, cosine0};
-
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      fetch_done[l] = phase_valid && !phase_roll && phase_lane == 2'(l);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_done <= '0;
     end
+    else begin
+      for (int l = 0; l < 4; l++) begin
+        fetch_done[l] <= phase_valid && !phase_roll && phase_lane == 2'(l);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_trig <= {sine1, cosine1, sine0, cosine0};
   end
 
 endmodule

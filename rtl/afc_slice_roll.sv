@@ -50,7 +50,11 @@ module afc_slice_roll (
   logic [27:0] queue_old [QUEUE_DEPTH];
   logic        queue_restart [QUEUE_DEPTH];
   logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
   logic [2:0]  queue_fill;
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [QUEUE_DEPTH-1:0] queue_load_self;
+  logic [QUEUE_DEPTH-1:0] queue_load_update;
   logic [1:0]  slot_first;
   logic [1:0]  slot_second;
   logic        update_slot_second;
@@ -58,7 +62,7 @@ module afc_slice_roll (
   logic        self_accept;
   logic        update_accept;
 
-  assign slot_first = queue_head + queue_fill[1:0];
+  assign slot_first = queue_tail;
   assign slot_second = slot_first + 2'd1;
   assign self_accept = self_valid && queue_fill < 3'(QUEUE_DEPTH);
   assign update_slot_second = self_accept;
@@ -68,24 +72,45 @@ module afc_slice_roll (
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_head <= '0;
+      queue_tail <= '0;
       queue_fill <= '0;
     end
     else begin
       queue_fill <= queue_fill_next;
+      queue_tail <= queue_tail + 2'(self_accept) + 2'(update_accept);
       if (read_grant)
         queue_head <= queue_head + 2'd1;
     end
   end
 
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      queue_load_self[e] = self_accept && slot_first == 2'(e);
+      queue_load_update[e] = update_accept && (update_slot_second ? slot_second : slot_first) == 2'(e);
+    end
+  end
+
+  // The valid flags let the flag clear below look at the entries without the head pointer.
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (self_accept && slot_first == 2'(e)) begin
+      if (reset)
+        queue_valid[e] <= 1'b0;
+      else if (queue_load_self[e] || queue_load_update[e])
+        queue_valid[e] <= 1'b1;
+      else if (read_grant && queue_head == 2'(e))
+        queue_valid[e] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (queue_load_self[e]) begin
         queue_user[e] <= self_user;
         queue_pairs[e] <= 12'd2048;
         queue_old[e] <= self_old;
         queue_restart[e] <= 1'b0;
       end
-      else if (update_accept && (update_slot_second ? slot_second : slot_first) == 2'(e)) begin
+      else if (queue_load_update[e]) begin
         queue_user[e] <= update_user;
         queue_pairs[e] <= update_pairs;
         queue_old[e] <= update_old;
@@ -95,19 +120,21 @@ module afc_slice_roll (
   end
 
   // rolls in the phase pipeline, request to result
-  logic [3:0] flight_valid;
-  logic [5:0] flight_user [4];
+  localparam int FLIGHT_DEPTH = 5;
+
+  logic [FLIGHT_DEPTH-1:0] flight_valid;
+  logic [5:0]              flight_user [FLIGHT_DEPTH];
 
   always_ff @(posedge clk) begin
     if (reset)
       flight_valid <= '0;
     else
-      flight_valid <= {flight_valid[2:0], read_grant};
+      flight_valid <= {flight_valid[FLIGHT_DEPTH-2:0], read_grant};
   end
 
   always_ff @(posedge clk) begin
     flight_user[0] <= read_user;
-    for (int s = 1; s < 4; s++) begin
+    for (int s = 1; s < FLIGHT_DEPTH; s++) begin
       flight_user[s] <= flight_user[s - 1];
     end
   end
@@ -153,7 +180,7 @@ module afc_slice_roll (
 
   always_comb begin
     head_blocked = 1'b0;
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < FLIGHT_DEPTH; s++) begin
       if (flight_valid[s] && flight_user[s] == read_user)
         head_blocked = 1'b1;
     end
@@ -165,12 +192,20 @@ module afc_slice_roll (
 
   always_comb begin
     rolls_out = 3'(write_fill);
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < FLIGHT_DEPTH; s++) begin
       rolls_out = rolls_out + 3'(flight_valid[s]);
     end
   end
 
-  assign read_req = queue_fill != 3'd0 && !head_blocked && rolls_out < 3'(WRITE_DEPTH);
+  // The request is registered, because the lane fetches are granted behind it. The head is
+  // judged a cycle early against every roll now in flight or waiting to write, which covers
+  // all rolls of the next cycle but a new one, and a grant leaves one idle cycle instead.
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_req <= 1'b0;
+    else
+      read_req <= !read_grant && queue_fill != 3'd0 && !head_blocked && rolls_out < 3'(WRITE_DEPTH);
+  end
 
   // The flag stays set while a later roll of the same user still waits in the queue.
   logic later_roll;
@@ -178,7 +213,7 @@ module afc_slice_roll (
   always_comb begin
     later_roll = 1'b0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (3'(e) < queue_fill && queue_user[2'(queue_head + 2'(e))] == write_user)
+      if (queue_valid[e] && queue_user[e] == write_user)
         later_roll = 1'b1;
     end
   end

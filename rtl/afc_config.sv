@@ -71,7 +71,7 @@ module afc_config (
   logic        global_write;
 
   logic [3:0]        rvalid_q;
-  logic [3:0][15:0]  rdata_q;
+  logic [3:0][9:0]   rdata_q;
   logic [3:0][15:0]  overrun_q;
   logic              restart_done_q;
   logic [15:0]       overflow_q;
@@ -95,8 +95,12 @@ module afc_config (
     end
   end
 
+  // Slice registers are at most 10 bits wide and the slice ties sts_rdata[15:10] to 0,
+  // so only the low bits are registered.
   always_ff @(posedge core_clk) begin
-    rdata_q <= sts_rdata;
+    for (int s = 0; s < 4; s++) begin
+      rdata_q[s] <= sts_rdata[s][9:0];
+    end
     overrun_q <= sts_overrun;
     overflow_q <= sts_overflow;
     range_q <= sts_range;
@@ -220,7 +224,7 @@ module afc_config (
     end else if (state == WAIT_SLICE) begin
       for (int s = 0; s < 4; s++) begin
         if (rvalid_q[s] && slice_select[s]) begin
-          ack_rdata <= {16'd0, rdata_q[s]};
+          ack_rdata <= {22'd0, rdata_q[s]};
         end
       end
     end

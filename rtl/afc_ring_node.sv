@@ -1,8 +1,9 @@
 // Register ring node in the ring_clk domain.
 // Every packet passes through an input and an output register with its hop count
-// decremented. A request that arrives with hop 0 is either refused on the spot or held
-// while a four-phase handshake runs it in the core domain, and the held packet then goes
-// out as a response in the first free two-beat gap of the ring.
+// decremented. A request that arrives with hop 0 and its data beat right behind it is
+// either refused on the spot or held while a four-phase handshake runs it in the core
+// domain, and the held packet then goes out as a response in the first free two-beat gap
+// of the ring.
 module afc_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -34,6 +35,7 @@ module afc_ring_node (
 
   node_state_t state;
 
+  logic        in_aligned;
   logic        in_valid;
   logic        in_second;
   logic [31:0] in_data;
@@ -43,6 +45,7 @@ module afc_ring_node (
   logic        ack_sync;
 
   logic        header_beat;
+  logic        data_follows;
   logic [2:0]  in_hop;
   logic [1:0]  in_status;
   logic        for_node;
@@ -71,12 +74,16 @@ module afc_ring_node (
   assign core_in_reset = ~core_rst_n_ring;
 
   // Input register and beat tracking
+  // After a ring reset nothing is taken from ring_in until one idle beat has passed,
+  // because the first beat may be the data beat of a packet that the reset cut.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
+      in_aligned <= 1'b0;
       in_valid <= 1'b0;
       in_second <= 1'b0;
     end else begin
-      in_valid <= ring_in_valid;
+      in_aligned <= in_aligned | ~ring_in_valid;
+      in_valid <= ring_in_valid & in_aligned;
       in_second <= ring_in_valid & in_valid & ~in_second;
     end
   end
@@ -86,10 +93,13 @@ module afc_ring_node (
   end
 
   // Header decode
+  // A header without its data beat in the next cycle is passed on like other traffic,
+  // neither held nor refused.
   assign header_beat = in_valid & ~in_second;
+  assign data_follows = ring_in_valid;
   assign in_hop = in_data[31:29];
   assign in_status = in_data[27:26];
-  assign for_node = header_beat & (in_hop == 3'd0) & (in_status == STATUS_REQUEST);
+  assign for_node = header_beat & data_follows & (in_hop == 3'd0) & (in_status == STATUS_REQUEST);
 
   // The node stays busy until it has seen ack low, also right after its own reset
   assign busy = (state != IDLE) | ack_sync;

@@ -495,8 +495,9 @@ Rates
      - There is no back-pressure. The receiver must take all chips.
    * - ``ring_in``
      - One beat a ring cycle, packets back to back.
-     - All packets are forwarded. A request for this node while another is held is
-       refused with status 3.
+     - All packets are forwarded, except that after a ring reset the node takes nothing
+       until it has seen one idle cycle. A request for this node while another is held
+       is refused with status 3.
 
 Register ring
 -------------
@@ -627,7 +628,7 @@ Global registers
    * - 0
      - CTRL
      - rw
-     - [10:6] squelch (0), [5:3] ki (3), [2:0] kp (5)
+     - [10:6] squelch (0), [5:3] ki (3), [2:0] kp (0)
    * - 1
      - STS_OVERFLOW
      - r
@@ -922,13 +923,14 @@ accept either outcome.
        half finished. Whether a write already seen by the core was performed is left
        open, and nothing reports it.
    * - Ring request in the first four ring cycles after ``ring_rst_n`` rises
-     - Dropped or handled, either outcome. After that, a request is handled, or refused
-       with status 3 until the node has seen ``ack`` low.
+     - Dropped or handled, either outcome. After that, once the node has seen a cycle with
+       ``ring_in_valid`` low, a request is handled, or refused with status 3 until the
+       node has seen ``ack`` low.
    * - Packet cut by a ring reset
      - After its reset the node takes nothing from ``ring_in`` until it has seen one cycle
        with ``ring_in_valid`` low, so a data beat cannot be taken for a header. A header
-       whose data beat does not follow in the next cycle is forwarded as it came and not
-       executed.
+       whose data beat does not follow in the next cycle is neither executed nor refused.
+       It is passed on alone, with its hop decremented and its other fields unchanged.
    * - Samples and pilots during core reset
      - Ignored. ``chip_valid`` is 0.
    * - Samples and pilots just after ``core_rst_n`` rises

@@ -63,7 +63,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # room for the wires and repairs of layout.
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.10 -net_delay
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 synthesize -stages $out/stages
 
 # Reports

@@ -13,6 +13,7 @@ SIM_EXE ?= poppy
 PNR_EXE ?= $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
+export THREADS
 
 BUILD_DIR ?= $(PROJECT_ROOT)/build
 SYNTH_DIR ?= $(BUILD_DIR)/synth

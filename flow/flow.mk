@@ -12,6 +12,7 @@ SYNTH_DIR ?= $(PROJECT_ROOT)/build/synth
 IMAGE_EXE ?= openroad
 LEVELS = afc_slice afc_loop afc_top
 PARTITIONS = afc_slice afc_loop
+PLACE_SCRIPTS = floorplan_util.tcl pdn_block.tcl scan_insert.tcl scan_stitch.tcl place_repair.tcl
 
 # The platform sets its own list after the design's, so it goes on the command line.
 # DFFHQx4 has no scan twin, and the HB delay cells stay out until hold repair.
@@ -35,17 +36,29 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 all: $(addsuffix -image,$(LEVELS))
 partitions: $(addsuffix -abstract,$(PARTITIONS))
 
+# DEF and netlist of a stage
+define STAGE_RULES
+$(call results,$(1))/$(2).def: $(call results,$(1))/$(2).odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl \
+	  RUN_LOG_NAME_STEM=$(2)_def DEF_STAGE=$(2)
+
+$(call results,$(1))/$(2).v: $(call results,$(1))/$(2).odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_netlist.tcl \
+	  RUN_LOG_NAME_STEM=$(2)_netlist NETLIST_STAGE=$(2)
+endef
+
 define LEVEL_RULES
 
-# Synthesis output, staged where the flow expects it; a new netlist clears
-# every later stage.
-$(call results,$(1))/1_2_yosys.v: $(SYNTH_DIR)/$(1)/$(1).v $(SYNTH_DIR)/$(1)/$(1).sdc
+# Synthesis output, staged where the flow expects it; a new netlist or a
+# change of the level's floorplan or placement settings clears every later stage.
+$(call results,$(1))/1_2_yosys.v: $(SYNTH_DIR)/$(1)/$(1).v $(SYNTH_DIR)/$(1)/$(1).sdc \
+  $(wildcard $(FLOW_DIR)/$(1)/*.mk $(FLOW_DIR)/$(1)/*.tcl) $(addprefix $(FLOW_DIR)/common/,$(PLACE_SCRIPTS))
 	mkdir -p $$(dir $$@)
 	rm -f $$(dir $$@)/1_synth.* $$(dir $$@)/2_* $$(dir $$@)/3_*
 	cp $(SYNTH_DIR)/$(1)/$(1).v $$@
 	cp $(SYNTH_DIR)/$(1)/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-def $(1)-report $(1)-image $(1)-clean
+.PHONY: $(1)-floorplan $(1)-place $(1)-gp $(1)-def $(1)-netlist $(1)-report $(1)-image $(1)-clean
 $(1)-floorplan: $(call results,$(1))/1_2_yosys.v
 	$(call orfs,$(1)) floorplan
 
@@ -56,8 +69,14 @@ $(call results,$(1))/3_place.odb: $(call results,$(1))/1_2_yosys.v
 
 $(1)-def: $(call results,$(1))/3_place.def
 
-$(call results,$(1))/3_place.def: $(call results,$(1))/3_place.odb
-	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl DEF_STAGE=3_place
+# Netlist after scan stitching and placement, for the equivalence check
+$(1)-netlist: $(call results,$(1))/3_place.v
+
+# First global placement, with the chains stitched, for a quick look
+$(1)-gp: $(call results,$(1))/3_1_place_gp_skip_io.def $(call results,$(1))/3_1_place_gp_skip_io.v
+
+$(call results,$(1))/3_1_place_gp_skip_io.odb: $(call results,$(1))/1_2_yosys.v
+	$(call orfs,$(1)) $$@
 
 $(1)-report: $(call results,$(1))/3_place.odb
 	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/report_place.tcl RUN_LOG_NAME_STEM=3_place_summary
@@ -74,23 +93,25 @@ $(1)-clean:
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,3_1_place_gp_skip_io 3_place,$(eval $(call STAGE_RULES,$(level),$(stage)))))
 
-# Abstracts: one session for each corner
+# Abstracts: one session for each corner, from the constraints as written and
+# with WRITE_VIEWS set, which leaves out the input driving cells
 define ABSTRACT_RULES
 .PHONY: $(1)-abstract
 $(1)-abstract: $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_fast.lib $(call results,$(1))/$(1)_typical.lib
 
 $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib: $(call results,$(1))/3_place.odb
-	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_abstract.tcl \
+	WRITE_VIEWS=1 $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_SOURCE=3_place CORNERS=slow
 
 $(call results,$(1))/$(1)_fast.lib: $(call results,$(1))/$(1)_slow.lib
-	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_abstract.tcl \
+	WRITE_VIEWS=1 $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_SOURCE=3_place CORNERS=fast
 
 # Sign-off's typical corner reads this one
 $(call results,$(1))/$(1)_typical.lib: $(call results,$(1))/$(1)_slow.lib
-	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_abstract.tcl \
+	WRITE_VIEWS=1 $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_SOURCE=3_place CORNERS=typical
 endef
 
@@ -98,3 +119,10 @@ $(foreach level,$(PARTITIONS),$(eval $(call ABSTRACT_RULES,$(level))))
 
 # The top is placed against both partitions' abstracts
 $(call results,afc_top)/1_2_yosys.v: $(foreach p,$(PARTITIONS),$(call results,$(p))/$(p).lef $(call results,$(p))/$(p)_fast.lib $(call results,$(p))/$(p)_typical.lib)
+
+# CI: the slice from synthesis through placement, the DEF for the early
+# sign-off run (taps and constraints) and the netlist for the equivalence
+# check. The first global placement would save half a minute, but some of its
+# cells are off the rows, and the tap check passes over those.
+.PHONY: flow-ci
+flow-ci: afc_slice-def afc_slice-netlist

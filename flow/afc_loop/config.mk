@@ -30,15 +30,15 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # 4 x 47.25 + 12 = 201 um of die, or 740 rows (199.8 um) of core. The width
 # follows from the utilization target of 54%, counted as cells, taps and
 # macros over the core on the final layout:
-#   synthesized cells without SRAMs                    1808.4 um2
+#   synthesized cells without SRAMs                    1672.8 um2
 #   scan flops, 2749 x 0.0729 more                     +200.4 um2
-#   repair, clock tree, hold buffers and spares, 12%   +241.1 um2
-#   taps, 1908 x 0.0292                                 +55.6 um2
+#   repair, clock tree, hold buffers and spares, 12%   +224.8 um2
+#   taps, 1908 x 0.0292                                 +55.7 um2
 #   SRAMs, 4 x 1404.48                                +5617.9 um2
-#   core (7923.4 / 0.54) / 199.8 um = 73.44 um, on the 0.054 um site grid 73.440 um
+#   core (7771.6 / 0.54) / 199.8 um = 72.03 um, on the 0.054 um site grid 72.036 um
 # A margin of 0.54 um (2 rows) all round holds the pins.
-export DIE_AREA = 0 0 74.520 200.880
-export CORE_AREA = 0.540 0.540 73.980 200.340
+export DIE_AREA = 0 0 73.116 200.880
+export CORE_AREA = 0.540 0.540 72.576 200.340
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -47,9 +47,13 @@ export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(FLOW_DIR)/common/pdn_block.tcl
 
 # Scan: two chains on core_clk
+# The scan ports sit at the south end of the west edge, and the top reaches
+# them through its south channel, so each chain runs up and down in columns
+# and ends at the bottom, next to them.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_insert.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export SCAN_CHAINS = core_clk:0 core_clk:1
+export SCAN_DIRECTION = north
 
 # Placement
 export PLACE_DENSITY = 0.60

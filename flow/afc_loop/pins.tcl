@@ -11,8 +11,8 @@ set spine_x2 [expr { $core_x2 - 16.72 - 2.0 }]
 set ports [concat core_clk pilot_valid [bus_bits pilot_data]]
 place_edge_pins south [expr { $spine_x1 + 1.0 }] [expr { $spine_x2 - 1.0 }] $ports
 
-# Channel side
-set ports [concat core_rst_n scan_en [bus_bits scan_in] [bus_bits scan_out] \
+# Channel side, scan ports southmost for the shortest way to the top's scan pins
+set ports [concat [bus_bits scan_out] [bus_bits scan_in] scan_en core_rst_n \
   cfg_restart_valid [bus_bits cfg_restart_user] [bus_bits cfg_restart_word] \
   [bus_bits cfg_kp] [bus_bits cfg_ki] [bus_bits cfg_squelch] \
   sts_restart_done [bus_bits sts_overflow] [bus_bits sts_range] [bus_bits sts_discard] \

@@ -30,15 +30,15 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # below, rounded up to 171 rows (46.17 um). The width follows from the
 # utilization target of 52%, counted as cells, taps and macros over the core
 # on the final layout:
-#   synthesized cells without SRAMs                    3878.2 um2
-#   scan flops, 7087 x 0.0729 more                     +516.6 um2
-#   repair, clock tree, hold buffers and spares, 12%   +527.4 um2
-#   taps, 2371 x 0.0292                                 +69.1 um2
+#   synthesized cells without SRAMs                    3622.4 um2
+#   scan flops, 6701 x 0.0729 more                     +488.5 um2
+#   repair, clock tree, hold buffers and spares, 12%   +493.3 um2
+#   taps, 2284 x 0.0292                                 +66.7 um2
 #   SRAMs, 4 x 702.24 + 2 x 87.78                     +2984.5 um2
-#   core (7975.8 / 0.52) / 46.17 um = 332.21 um, on the 0.054 um site grid 332.208 um
+#   core (7655.4 / 0.52) / 46.17 um = 318.86 um, on the 0.054 um site grid 318.870 um
 # A margin of 0.54 um (2 rows) all round holds the pins.
-export DIE_AREA = 0 0 333.288 47.250
-export CORE_AREA = 0.540 0.540 332.748 46.710
+export DIE_AREA = 0 0 319.950 47.250
+export CORE_AREA = 0.540 0.540 319.410 46.710
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 2

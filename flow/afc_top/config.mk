@@ -30,13 +30,13 @@ export ADDITIONAL_LIBS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p)
 # Floorplan
 #
 # The outline follows from the partitions and the channels between them:
-#   width   10 + 333.288 (slice) + 10 + 74.52 (loop) + 1 = 428.81 um
-#   height  10 + 4 x 47.25 (slices) + 3 x 4 (gaps) + 1   = 212.0 um
-# The core keeps 0.54 um all round, rounded to sites and rows, which gives
-# a die of 428.814 x 212.22 um. Partitions keep a 1 um row halo, so the 4 um
+#   width   10 + 319.95 (slice) + 10 + 73.116 (loop) + 1 = 414.066 um
+#   height  10 + 4 x 47.25 (slices) + 3 x 4 (gaps) + 1    = 212.0 um
+# The core keeps 0.54 um all round, rounded up to sites and rows, which gives
+# a die of 414.072 x 212.22 um. Partitions keep a 1 um row halo, so the 4 um
 # gaps between strips still hold two rows for clock buffers.
-export DIE_AREA = 0 0 428.814 212.220
-export CORE_AREA = 0.540 0.540 428.274 211.680
+export DIE_AREA = 0 0 414.072 212.220
+export CORE_AREA = 0.540 0.540 413.532 211.680
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -56,6 +56,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+# Port registers stand next to their pins (macros.tcl), so a buffer on each
+# port would only add a cell and its delay.
+export DONT_BUFFER_PORTS = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2

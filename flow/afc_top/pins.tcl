@@ -32,11 +32,25 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
 set ports [concat pilot_valid [bus_bits pilot_data] smp_valid [bus_bits smp_data]]
 place_edge_pins south [expr { $loop_x + 19.0 }] [expr { $die_x2 - 1.0 }] $ports
 
-# Ring, clocks, resets and scan
-# Scan comes last, at the south end, because the loop's chains leave it at
-# the far end of the south channel.
-set ports [concat ring_in_valid [bus_bits ring_in_data] ring_out_valid [bus_bits ring_out_data] \
-  core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode [bus_bits scan_in] [bus_bits scan_out]]
-place_edge_pins west [expr { $die_y1 + 1.0 }] [expr { $die_y2 - 1.0 }] [lreverse $ports]
+# Ring, clocks, resets and scan, south to north
+# The loop's chains reach the west edge along the south channel, so their pins
+# come first, inside that channel. The slices' chains follow.
+set ports {}
+foreach index {9 8} {
+  lappend ports "scan_out\[$index\]"
+}
+foreach index {9 8} {
+  lappend ports "scan_in\[$index\]"
+}
+foreach index {0 1 2 3 4 5 6 7 10 11} {
+  lappend ports "scan_out\[$index\]"
+}
+foreach index {0 1 2 3 4 5 6 7 10 11} {
+  lappend ports "scan_in\[$index\]"
+}
+lappend ports test_mode scan_en ring_rst_n core_rst_n ring_clk core_clk
+lappend ports {*}[lreverse [bus_bits ring_out_data]] ring_out_valid
+lappend ports {*}[lreverse [bus_bits ring_in_data]] ring_in_valid
+place_edge_pins west [expr { $die_y1 + 1.0 }] [expr { $die_y2 - 1.0 }] $ports
 
 check_pins_placed

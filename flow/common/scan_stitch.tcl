@@ -18,22 +18,33 @@ proc flop_location { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# West to east in even bands, east to west in odd ones
-proc snake_order { flops band_count } {
+# Bands across the chain's direction of travel, walked out and back so that
+# the chain starts and ends on the side where its ports are. Along y (east
+# mode) bands are stacked from the south and walked west to east first; along
+# x (north mode) they are taken from the east and walked south to north first.
+proc snake_order { flops band_count axis } {
   set entries {}
   foreach inst $flops {
     lassign [flop_location $inst] x y
     lappend entries [list $x $y $inst]
   }
-  set entries [lsort -integer -index 1 $entries]
+  if { $axis eq "y" } {
+    set across 1
+    set along 0
+    set entries [lsort -integer -index 1 $entries]
+  } else {
+    set across 0
+    set along 1
+    set entries [lsort -integer -decreasing -index 0 $entries]
+  }
   set per_band [expr { int(ceil([llength $entries] / double($band_count))) }]
   set ordered {}
   for { set band 0 } { $band < $band_count } { incr band } {
     set members [lrange $entries [expr { $band * $per_band }] [expr { ($band + 1) * $per_band - 1 }]]
     if { $band % 2 == 0 } {
-      set members [lsort -integer -index 0 $members]
+      set members [lsort -integer -index $along $members]
     } else {
-      set members [lsort -integer -decreasing -index 0 $members]
+      set members [lsort -integer -decreasing -index $along $members]
     }
     foreach entry $members {
       lappend ordered [lindex $entry 2]
@@ -63,7 +74,17 @@ foreach chain $::env(SCAN_CHAINS) {
   dict lappend chains_of_clock $clock $index
 }
 
+# East mode suits a wide block with its scan ports on the west edge, north
+# mode a tall one with them at the south end of an edge.
 set band_height [expr { [info exists ::env(SCAN_BAND_HEIGHT)] ? $::env(SCAN_BAND_HEIGHT) : 10.0 }]
+set direction [expr { [info exists ::env(SCAN_DIRECTION)] ? $::env(SCAN_DIRECTION) : "east" }]
+if { $direction eq "east" } {
+  set split_index 1
+} elseif { $direction eq "north" } {
+  set split_index 0
+} else {
+  utl::error FLW 924 "SCAN_DIRECTION must be east or north, not $direction."
+}
 
 dict for { clock indexes } $chains_of_clock {
   set flops {}
@@ -77,12 +98,11 @@ dict for { clock indexes } $chains_of_clock {
     utl::error FLW 921 "No scan flops on clock $clock."
   }
 
-  # Split by height into equal chains, each snaking east and back west in
-  # bands so it starts and ends at the west edge, where the scan ports are
+  # Split into equal chains by height (east mode) or by x (north mode), each
+  # going out and back in bands so it starts and ends near its ports
   set entries {}
   foreach inst $flops {
-    lassign [flop_location $inst] x y
-    lappend entries [list $y $inst]
+    lappend entries [list [lindex [flop_location $inst] $split_index] $inst]
   }
   set entries [lsort -integer -index 0 $entries]
   set chain_count [llength $indexes]
@@ -94,11 +114,11 @@ dict for { clock indexes } $chains_of_clock {
     foreach entry [lrange $entries [expr { $chain * $per_chain }] [expr { ($chain + 1) * $per_chain - 1 }]] {
       lappend members [lindex $entry 1]
     }
-    set low [lindex [flop_location [lindex $members 0]] 1]
-    set high [lindex [flop_location [lindex $members end]] 1]
+    set low [lindex [flop_location [lindex $members 0]] $split_index]
+    set high [lindex [flop_location [lindex $members end]] $split_index]
     set span [ord::dbu_to_microns [expr { $high - $low }]]
     set bands [expr { max(2, 2 * int(round($span / $band_height / 2.0))) }]
-    set ordered [snake_order $members $bands]
+    set ordered [snake_order $members $bands [lindex {x y} $split_index]]
 
     # scan_in, through every flop, to scan_out
     set previous [port_net $block "scan_in\[$index\]"]

@@ -4,20 +4,18 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# The view is written without the input driving cells, which would otherwise
-# be counted into every arc.
-set stage $::env(ABSTRACT_SOURCE)
-set source [open $::env(RESULTS_DIR)/$stage.sdc]
-set target [open $::env(RESULTS_DIR)/${stage}_abstract.sdc w]
-while { [gets $source line] >= 0 } {
-  if { ![string match "set_driving_cell*" [string trim $line]] } {
-    puts $target $line
-  }
+# The constraints are read as written, not as the flow saved them, so that
+# WRITE_VIEWS leaves out the input driving cells. The timing model would
+# otherwise count the clock port's driver into every arc.
+if { ![info exists ::env(WRITE_VIEWS)] } {
+  utl::error FLW 940 "Views are written with WRITE_VIEWS set."
 }
-close $source
-close $target
-
-load_design $stage.odb ${stage}_abstract.sdc
+set stage $::env(ABSTRACT_SOURCE)
+file copy -force $::env(SDC_FILE) $::env(RESULTS_DIR)/${stage}_views.sdc
+load_design $stage.odb ${stage}_views.sdc
+if { [llength [get_lib_cells -quiet */BUFx4_ASAP7_75t_L]] == 0 } {
+  utl::error FLW 941 "No library is loaded."
+}
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 

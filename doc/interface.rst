@@ -479,15 +479,19 @@ Rates
      - Beyond it
    * - ``smp_``
      - One word a cycle is taken and written to the chip buffers. The nominal rate is one
-       word per 585.9 cycles (3.84 Mchip/s). At full load (64 users of six paths and two
-       antennas per slice) words 386 cycles or more apart are all served.
+       word per 585.9 cycles (3.84 Mchip/s). At full load (every user of a slice with six
+       paths and two antennas) a pass takes 24 x LANE_USERS + 1 cycles, so words
+       24 x LANE_USERS + 2 cycles or more apart are all served (290 cycles at 48 users).
      - A lane holds the pass in progress and one waiting word. A newer word replaces the
        waiting one, the replaced pass is skipped, and the slice's STS_OVERRUN counts one
        for each lane that skips it.
    * - ``pilot_``
      - One pilot a cycle is taken into the input register. At most one issues in any
        three cycles. With the loop idle, 24 pilots on consecutive cycles are taken
-       without loss. The average at full load is about one in 30 cycles.
+       without loss. The average at full load is about one in 30 cycles. Note that one
+       user's pilots sustained every three cycles with slot ends overflow the FIFO,
+       because each pilot after a slot end waits at the head until that user's
+       write-back lands.
      - A pilot is dropped only when it cannot issue and the FIFO already holds 16. It is
        counted in STS_OVERFLOW.
    * - ``chip_``
@@ -913,7 +917,9 @@ accept either outcome.
        synchronizer within three ring cycles of the reset reaching the core.
    * - Ring request held when the core reset begins
      - If the node sees the core reset before ``ack``, it lowers ``req`` and sends the
-       packet with status 2. If it saw ``ack`` first, the packet gets status 1.
+       packet with status 2. If it saw ``ack`` first, the packet gets status 1. Either
+       way the answer leaves when the node next sends, later than the two cycles of a
+       request that arrives during the reset.
    * - Ring request in the first four ring cycles after ``core_rst_n`` rises
      - Refused with status 2 or done, either outcome. From then on it is done, or refused
        with status 3 if the node is busy. It is never lost.

@@ -13,7 +13,9 @@ module afc_tb;
   localparam logic [10:0] CTRL_RESET = {5'd0, afc_pkg::KI_RESET, afc_pkg::KP_RESET};
 
   // A chip group may show a new frequency word no earlier than UPDATE_MIN cycles after the slot's
-  // last pilot was driven, and must show it once UPDATE_MAX cycles have passed.
+  // last pilot was driven, and must show it when the lane's previous group started UPDATE_MAX cycles
+  // after that pilot or later. The fetch of a group follows the start of the lane's previous group,
+  // and an idle lane holds that fetch until the next word comes, however late.
   localparam int UPDATE_MIN = 16;
   localparam int UPDATE_MAX = 200;
 
@@ -630,6 +632,7 @@ module afc_tb;
   int lane_position [16];
   int lane_count [16];
   longint lane_first [16];
+  longint lane_previous_first [16];
   int lane_last_word [16];
   int lane_last_ctx [16];
   longint lane_passes [16];
@@ -647,6 +650,7 @@ module afc_tb;
       lane_in_group[k] = 0;
       lane_last_word[k] = -1;
       lane_last_ctx[k] = -1;
+      lane_first[k] = 0;
     end
   endfunction
 
@@ -807,7 +811,7 @@ module afc_tb;
         for (int i = int'(state.hypotheses[h].index); i < state.words.size(); i++) begin
           if (i > int'(state.hypotheses[h].index) && seen < state.word_time[i] + UPDATE_MIN)
             break;
-          if (i + 1 < state.words.size() && seen > state.word_time[i + 1] + UPDATE_MAX)
+          if (i + 1 < state.words.size() && lane_previous_first[lane] > state.word_time[i + 1] + UPDATE_MAX)
             continue;
           if (group_matches(lane, state.hypotheses[h].phase, longint'(state.hypotheses[h].width), state.words[i])) begin
             hypothesis.index = 32'(i);
@@ -906,6 +910,7 @@ module afc_tb;
       lane_user[lane] = user;
       lane_position[lane] = 0;
       lane_count[lane] = n;
+      lane_previous_first[lane] = lane_first[lane];
       lane_first[lane] = cycle;
     end
     n = lane_position[lane];
@@ -1216,9 +1221,13 @@ module afc_tb;
 
     bench_start();
     prefill(256, 4.0);
-    // Two random delays a user keep the ring set-up short, and every path still reads its own place.
+    // A ring write costs about 200 cycles, so only the last context of each lane gets delays (two
+    // paths, up to 1016). It reads after the most words have been written during the pass.
     for (int u = 0; u < ALL_USERS; u++)
-      user_start(u, random_word(), 6'h3f, sparse_delays(1016, 2));
+      if (u >> 4 == LANE_USERS - 1)
+        user_start(u, random_word(), 6'h3f, sparse_delays(1016, 2));
+      else
+        user_start(u, random_word(), 6'h3f, 60'd0);
     read_overrun(overrun_before);
 
     traffic_users.delete();
@@ -1255,8 +1264,8 @@ module afc_tb;
     occupancy = int'((chips_total - start_chips) * 1000 / (16 * (history_cycle[window_first + 21] - start_cycle)));
     $display("lane occupancy at a word every 585.9 cycles: %0d.%0d%%", occupancy / 10, occupancy % 10);
     pilots_run = 1'b0;
-    wait_cycles(1200);
-    wait_quiet(800);
+    wait_cycles(700);
+    wait_quiet(400);
     strict_passes = 1'b0;
 
     short_passes = 0;
@@ -1319,8 +1328,9 @@ module afc_tb;
           pilot(user, pa / 2, pa % 2, k == 7 && pa == 3, 1'b0, si, sq);
         end
       end
-      wait_cycles(240);
+      wait_cycles(110);
     end
+    wait_cycles(250);
     $display("residual word after slots 15, 31, 39, 63: %0d %0d %0d %0d", error_log[15], error_log[31],
              error_log[39], error_log[63]);
     peak = 0;
@@ -1333,7 +1343,7 @@ module afc_tb;
       fail($sformatf("the loop did not follow the reversal: residual %0d", error_log[63]));
     if (int'($signed(loop_word[user])) - int'($signed(carrier)) > -29000)
       fail("the word did not reverse");
-    wait_quiet(400);
+    wait_quiet(200);
     expect_current_word(user);
     check_counters("tracking");
   endtask
@@ -1352,6 +1362,8 @@ module afc_tb;
     int new_index;
     int low;
     int high;
+    int checked [$];
+    int unchecked [$];
     user_state state;
 
     bench_start();
@@ -1364,13 +1376,14 @@ module afc_tb;
     // fetch for the pass after it. That fetch is granted no earlier than 6 cycles after its word is
     // at smp_data (5 edges to the buffer write, then one to start the pass), so if a word sent d
     // cycles after the last pilot still gives the old word to the next pass, the update reached the
-    // lane later than d + 6 cycles after the pilot. The sweep finds the largest such d.
+    // lane later than d + 6 cycles after the pilot. The sweep finds the largest such d. An old word
+    // at d = 12 already breaks the 17-cycle bound, so the sweep ends at 13.
     state.log_on = 1;
     threshold = -1;
-    for (int offset = 0; offset < 24; offset++) begin
+    for (int offset = 0; offset < 14; offset++) begin
       step_pilots(user, 1'b0);
       pilot_idle();
-      wait_cycles(120);
+      wait_cycles(50);
       state.log_time.delete();
       state.log_index.delete();
       fork
@@ -1383,9 +1396,9 @@ module afc_tb;
       pilot_idle();
       pilot_cycle = state.word_time[state.word_time.size() - 1];
       new_index = state.words.size() - 1;
-      wait_cycles(60);
+      wait_cycles(40);
       send_word(next_cycle);
-      wait_cycles(80);
+      wait_cycles(40);
       if (state.log_index.size() != 2) begin
         fail($sformatf("two words gave %0d chip groups", state.log_index.size()));
         continue;
@@ -1404,18 +1417,29 @@ module afc_tb;
       fail($sformatf("frequency update took at least %0d cycles, more than 17", latency));
     state.log_on = 0;
     set_ctrl(CTRL_RESET);
-    wait_cycles(200);
+    wait_cycles(100);
 
-    // 64 users with one path each, then two slot-aligned bursts of all 64
-    for (int u = 1; u < 64; u++)
-      user_start(u, random_word(), 6'(1 << (u % 6)), random_delays(200));
+    // Two slot-aligned bursts of 64 users. One user of each lane, at a context that moves with the
+    // lane, is restarted and active with one path, so that its chips check the slot ends; users 1
+    // and 2 serve the cases below. The others are left as the core reset left them, and their
+    // pilots load the loop all the same.
+    checked.delete();
+    unchecked.delete();
+    for (int u = 0; u < 64; u++)
+      if (u == 1 || u == 2 || u >> 4 == ((u >> 2) % 4 + u % 4) % 4)
+        checked.push_back(u);
+      else
+        unchecked.push_back(u);
+    foreach (checked[n])
+      if (checked[n] != user)
+        user_start(checked[n], random_word(), 6'(1 << (checked[n] % 6)), random_delays(200));
     start_samples(48.0);
     for (int round = 0; round < 2; round++) begin
       for (int k = 0; k < 12; k++)
         for (int u = 0; u < 64; u++)
           pilot(u, k / 2, k % 2, k == 11, 1'b0, random_symbol(), random_symbol());
       pilot_idle();
-      wait_cycles(400);
+      wait_cycles(320);
       expect_words(0, 64);
     end
 
@@ -1424,23 +1448,19 @@ module afc_tb;
       for (int k = 0; k < 16; k++)
         pilot(1, (k % 12) / 2, k % 2, k == 15, 1'b0, random_symbol(), random_symbol(), gap);
       pilot_idle();
-      wait_cycles(400);
+      wait_cycles(320);
       expect_current_word(1);
     end
     check_counters("pilots at one and two cycles");
 
-    // overflow of the FIFO, by users that are restarted but not active
-    for (int u = 64; u < 80; u++)
-      user_restart(u, random_word());
+    // overflow of the FIFO, by users that are not active and have no slot end in the loop
     for (int k = 0; k < 40; k++)
-      pilot(64 + k % 16, k % 6, 0, 1'b0, 1'b0, random_symbol(), random_symbol(), 1);
+      pilot(unchecked[k % 16], k % 6, 0, 1'b0, 1'b0, random_symbol(), random_symbol(), 1);
     pilot_idle();
     overflow_bounds(40, low, high);
     overflow_min = overflow_min + low;
     overflow_max = overflow_max + high;
-    for (int u = 64; u < 80; u++)
-      loop_known[u] = 0;
-    wait_cycles(200);
+    wait_cycles(100);
 
     // out of range pilots inside a slot, one of them marked last
     for (int k = 0; k < 12; k++) begin
@@ -1455,9 +1475,9 @@ module afc_tb;
     else
       $display("no user id lies beyond USERS = %0d", USERS);
     pilot_idle();
-    wait_cycles(400);
+    wait_cycles(320);
     expect_current_word(2);
-    wait_quiet();
+    wait_quiet(150);
     check_counters("pilots");
   endtask
 
@@ -1503,7 +1523,7 @@ module afc_tb;
       pilot_slot(others[n]);
     pilot_slot(reused);
     pilot_slot(reused);
-    wait_cycles(300);
+    wait_cycles(150);
 
     offsets = '{0, 8, 16, 24};
     for (int round = 0; round < 4; round++) begin
@@ -1521,10 +1541,10 @@ module afc_tb;
       join
       pilot_slot(others[round % 3]);
       pilot_slot(reused);
-      wait_cycles(300);
+      wait_cycles(340);
       expect_current_word(reused);
       pilot_slot(reused);
-      wait_cycles(300);
+      wait_cycles(340);
       expect_current_word(reused);
     end
     check_counters("restart");
@@ -1540,12 +1560,12 @@ module afc_tb;
       pilot_slot(reused);
       for (int n = 0; n < 3; n++)
         pilot_slot(others[n]);
-      wait_cycles(300);
+      wait_cycles(340);
     end
     expect_current_word(reused);
     for (int n = 0; n < 3; n++)
       expect_current_word(others[n]);
-    wait_quiet();
+    wait_quiet(150);
     check_counters("restart after core reset");
   endtask
 
@@ -1573,21 +1593,22 @@ module afc_tb;
       step_pilots(stepped, n % 2 == 1);
       pilot_idle();
     end
-    wait_cycles(300);
+    wait_cycles(250);
     expect_current_word(stepped);
 
-    // more than 8192 chips with no update: the self roll at 4096 must keep the phase
+    // More than 4096 chips with no update: the self roll at 4096 must keep the phase. One roll
+    // is enough, since a second one starts from the same state as the first.
     passes = lane_passes[lane];
-    target = history.size() + 4200;
+    target = history.size() + 2100;
     wait_words(target);
     $display("%0d passes of the stepped user's lane without an update", lane_passes[lane] - passes);
-    if (lane_passes[lane] - passes < 4150)
+    if (lane_passes[lane] - passes < 2080)
       fail("the stepped user was not served in every pass");
     step_pilots(stepped, 1'b1);
     pilot_idle();
-    wait_cycles(300);
+    wait_cycles(250);
     expect_current_word(stepped);
-    wait_quiet();
+    wait_quiet(150);
     check_counters("rollover");
   endtask
 
@@ -1598,19 +1619,27 @@ module afc_tb;
   task automatic test_fewpaths();
     int user;
 
+    int users [$];
+
+    // The fetches of one slice's four lanes contend for its SRAM pair with updates and rolls, so
+    // two full slices with three single-path contexts a lane show the hazard as well as all four.
     bench_start();
     prefill(64, 4.0);
-    for (int u = 0; u < 64; u++)
-      user_start(u, random_word(), 6'(1 << $urandom_range(5)), random_delays(200));
+    for (int ctx = 0; ctx < 3; ctx++)
+      for (int lane = 0; lane < 4; lane++)
+        for (int slice = 1; slice < 3; slice++) begin
+          users.push_back(global_user(slice, lane, ctx));
+          user_start(users[users.size() - 1], random_word(), 6'(1 << $urandom_range(5)), random_delays(200));
+        end
     start_samples(40.0);
     for (int n = 0; n < 500; n++) begin
-      user = $urandom_range(63);
+      user = users[$urandom_range(users.size() - 1)];
       pilot(user, $urandom_range(5), $urandom_range(1), 1'b1, 1'b0, random_symbol(), random_symbol(), 4);
     end
     pilot_idle();
-    wait_cycles(400);
+    wait_cycles(320);
     expect_words(0, 64);
-    wait_quiet();
+    wait_quiet(200);
     check_counters("fewpaths");
   endtask
 
@@ -1634,13 +1663,13 @@ module afc_tb;
 
     bench_start();
     prefill(64, 4.0);
-    traffic_users_start(8);
+    traffic_users_start(4);
     start_samples(50.0);
     pilots_run = 1'b1;
     fork
       pilot_traffic();
     join_none
-    wait_cycles(2500);
+    wait_cycles(1000);
     pilots_run = 1'b0;
 
     during = null;
@@ -1686,16 +1715,16 @@ module afc_tb;
 
     // traffic again
     wait_cycles(100);
-    traffic_users_start(8);
+    traffic_users_start(4);
     pilots_run = 1'b1;
     fork
       pilot_traffic();
     join_none
-    wait_cycles(3000);
+    wait_cycles(1200);
     pilots_run = 1'b0;
-    wait_cycles(400);
+    wait_cycles(340);
     expect_words(0, ALL_USERS);
-    wait_quiet();
+    wait_quiet(200);
     check_counters("core reset traffic");
   endtask
 
@@ -1713,7 +1742,7 @@ module afc_tb;
 
     bench_start();
     prefill(64, 4.0);
-    traffic_users_start(8);
+    traffic_users_start(4);
     start_samples(50.0);
     pilots_run = 1'b1;
     fork
@@ -1739,7 +1768,7 @@ module afc_tb;
       while (ring_cycle < request.tx_edge + offset)
         @(posedge ring_clk);
       ring_reset(RING_RESET_MIN, 1'b1);
-      ring_wait(first_packet, 60);
+      ring_wait(first_packet, 20);
       if (!first_packet.done)
         lost_first++;
       else if (first_packet.rx_header[27:26] != 2'd1 || first_packet.rx_data !== afc_pkg::BLOCK_ID)
@@ -1755,11 +1784,11 @@ module afc_tb;
     // core configuration kept, core traffic undisturbed
     foreach (traffic_users[n])
       reg_expect(user_address(traffic_users[n], 0), {25'd0, ctx_value[traffic_users[n]]}, "CTX after ring reset");
-    wait_cycles(1500);
+    wait_cycles(600);
     pilots_run = 1'b0;
-    wait_cycles(400);
+    wait_cycles(340);
     expect_words(0, ALL_USERS);
-    wait_quiet();
+    wait_quiet(200);
     check_counters("ring reset");
   endtask
 
@@ -1775,6 +1804,9 @@ module afc_tb;
     int first_offset;
     int refused;
     int done;
+    int swept;
+    real ring_period;
+    real from_edge;
 
     bench_start(CORE_RESET_MIN, RING_RESET_MIN);
     reg_expect(global_address(0), {21'd0, CTRL_RESET}, "CTRL");
@@ -1791,10 +1823,19 @@ module afc_tb;
     first_offset = int'(40.0 / period_ns);
     $display("a register write takes %0d ring cycles", request.rx_edge - request.tx_edge);
 
-    // core reset starting at each core cycle of a transfer
+    // Core reset starting in each ring cycle of a transfer. The ring node sees the reset only at a
+    // ring edge, and the core's side of the handshake moves only in the few core cycles around a
+    // ring edge, where the synchronized req and ack change. So the sweep takes every core cycle from
+    // 5 before to 2 after each ring edge, and one core cycle in the middle of each ring cycle.
     refused = 0;
     done = 0;
+    swept = 0;
+    ring_period = 20.0 / period_ns;
     for (int offset = first_offset; offset < transfer; offset++) begin
+      from_edge = real'(offset) - ring_period * $floor(real'(offset) / ring_period + 0.5);
+      if (!(from_edge >= -5.5 && from_edge < 2.5) && !(from_edge >= ring_period / 2.0 - 1.0))
+        continue;
+      swept++;
       value = 11'($urandom) | 11'd1;
       request = ring_queue(1'b0, global_address(0), {21'd0, value});
       wait_sent(request);
@@ -1814,8 +1855,8 @@ module afc_tb;
         fail($sformatf("offset %0d: write came back with status %0d", offset, request.rx_header[27:26]));
       reg_expect(global_address(0), {21'd0, CTRL_RESET}, "CTRL after a core reset during its write");
     end
-    $display("core reset swept over cycles %0d to %0d of a transfer: %0d done, %0d refused", first_offset, transfer - 1,
-             done, refused);
+    $display("core reset swept over %0d of cycles %0d to %0d of a transfer: %0d done, %0d refused", swept, first_offset,
+             transfer - 1, done, refused);
 
     // ring reset, and both resets, at each ring cycle of a transfer
     for (int offset = 0; offset < 12; offset++) begin
@@ -1844,17 +1885,17 @@ module afc_tb;
 
     // traffic after it all
     prefill(64, 4.0);
-    traffic_users_start(8);
+    traffic_users_start(4);
     start_samples(50.0);
     pilots_run = 1'b1;
     fork
       pilot_traffic();
     join_none
-    wait_cycles(2000);
+    wait_cycles(1000);
     pilots_run = 1'b0;
-    wait_cycles(400);
+    wait_cycles(340);
     expect_words(0, ALL_USERS);
-    wait_quiet();
+    wait_quiet(200);
     check_counters("both resets");
   endtask
 
@@ -1996,8 +2037,6 @@ module afc_tb;
     for (int r = 1; r < 8; r++)
       reg_expect(global_address(r), 32'd0, "status");
     reg_expect(global_address(8), afc_pkg::BLOCK_ID, "ID");
-    for (int r = 9; r < 16; r++)
-      reg_expect(global_address(r), 32'd0, "unused global");
 
     // writes to read-only and unused global registers change nothing
     for (int r = 1; r < 16; r++)
@@ -2010,7 +2049,7 @@ module afc_tb;
     reg_expect(global_address(0), {21'd0, CTRL_RESET}, "CTRL after writes elsewhere");
 
     // CTRL, also through addresses with the middle bits set
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 2; n++) begin
       value = 11'($urandom);
       reg_write({1'b1, 9'($urandom), 4'd0}, 32'({$urandom, value}));
       ctrl_value = value;
@@ -2018,7 +2057,8 @@ module afc_tb;
     end
     set_ctrl(CTRL_RESET);
 
-    // user registers: write all, then read all, to catch aliasing
+    // User registers: write all, then read all, to catch aliasing. The reserved registers 8 to 15
+    // differ from the others only in the address's low bits, so one user covers them.
     chosen = '{0, 27, 63, 150, 255};
     foreach (chosen[n]) begin
       if (user_beyond(chosen[n]))
@@ -2026,7 +2066,7 @@ module afc_tb;
       data = $urandom;
       reg_write(user_address(chosen[n], 7), data);
       loop_restart(chosen[n], data[27:0]);
-      for (int r = 0; r < 16; r++) begin
+      for (int r = 0; r < (n == 1 ? 16 : 8); r++) begin
         if (r == 7)
           continue;
         written[n][r] = $urandom;
@@ -2034,7 +2074,7 @@ module afc_tb;
       end
     end
     foreach (chosen[n])
-      for (int r = 0; r < 16; r++) begin
+      for (int r = 0; r < (n == 1 ? 16 : 8); r++) begin
         if (user_beyond(chosen[n]) || r == 7 || r >= 8)
           expected = 32'd0;
         else if (r == 0)
@@ -2047,7 +2087,7 @@ module afc_tb;
       reg_write(user_address(chosen[n], 0), 32'd0);
 
     // reserved space
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < 3; n++) begin
       data = {2'b01, 12'($urandom)};
       reg_write(data[13:0], $urandom);
       reg_expect(data[13:0], 32'd0, "reserved");

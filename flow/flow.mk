@@ -1,4 +1,4 @@
-# Layout through placement, one set of targets a level
+# Layout, one set of targets a level
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
@@ -94,6 +94,37 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,3_1_place_gp_skip_io 3_place,$(eval $(call STAGE_RULES,$(level),$(stage)))))
+
+# Clock tree, routing and the final layout of a partition. The stock flow
+# does not see our hooks, so a changed hook clears its stage and the later ones.
+CTS_SCRIPTS = back_end.mk cts_pre.tcl cts_post.tcl
+GRT_SCRIPTS = grt_pre.tcl
+ROUTE_SCRIPTS = route_pre.tcl
+
+define BACK_END_RULES
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-cts: $(call results,$(1))/4_cts.odb
+$(1)-grt: $(call results,$(1))/5_1_grt.odb
+$(1)-route: $(call results,$(1))/5_route.odb
+$(1)-final: $(call results,$(1))/6_final.def $(call results,$(1))/6_final.gds
+
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(addprefix $(FLOW_DIR)/common/,$(CTS_SCRIPTS))
+	rm -f $$(dir $$@)/4_* $$(dir $$@)/5_* $$(dir $$@)/6_*
+	$(call orfs,$(1)) cts
+
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(addprefix $(FLOW_DIR)/common/,$(GRT_SCRIPTS))
+	rm -f $$(dir $$@)/5_* $$(dir $$@)/6_*
+	$(call orfs,$(1)) grt
+
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb $(addprefix $(FLOW_DIR)/common/,$(ROUTE_SCRIPTS))
+	rm -f $$(dir $$@)/5_2_* $$(dir $$@)/5_3_* $$(dir $$@)/5_route.* $$(dir $$@)/6_*
+	$(call orfs,$(1)) route
+
+$(call results,$(1))/6_final.def $(call results,$(1))/6_final.gds &: $(call results,$(1))/5_route.odb
+	$(call orfs,$(1)) finish
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call BACK_END_RULES,$(level))))
 
 # Abstracts: one session for each corner, from the constraints as written and
 # with WRITE_VIEWS set, which leaves out the input driving cells

@@ -66,3 +66,5 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 export NUM_CORES = 4
+
+include $(FLOW_DIR)/common/back_end.mk

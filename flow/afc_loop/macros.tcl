@@ -22,12 +22,15 @@ if { [llength $state] != 1 || [llength $symbols] != 3 } {
 }
 lassign $symbols symbol0 symbol1 symbol2
 
-# Upper SRAM against the north edge, lower one abutting it
+# Upper SRAM against the north edge, lower one just below it
+# The lower SRAM's clock and write-enable pins sit 0.4 um under its top edge,
+# and a wire to them spaced too close to the upper SRAM where the two abutted,
+# so we leave 2 um between them.
 proc place_column { upper lower x orient } {
   lassign [core_box] core_x1 core_y1 core_x2 core_y2
   place_sram $upper $x [expr { $core_y2 - 84.0 }] $orient
   set upper_y [lindex [macro_box $upper] 1]
-  place_sram $lower $x [expr { $upper_y - 84.0 }] $orient
+  place_sram $lower $x [expr { $upper_y - 2.0 - 84.0 }] $orient
   return [lindex [macro_box $lower] 1]
 }
 

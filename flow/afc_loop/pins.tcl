@@ -1,5 +1,6 @@
 # Loop pins: pilots on the south edge under the spine, everything that goes
-# to the top's channel on the west edge below the SRAM column.
+# to the top's channel on the west edge below the SRAM column (two SRAMs
+# of 84 um and the 2 um between them).
 
 source $::env(FLOW_DIR)/common/floorplan_util.tcl
 
@@ -17,6 +18,6 @@ set ports [concat [bus_bits scan_out] [bus_bits scan_in] scan_en core_rst_n \
   [bus_bits cfg_kp] [bus_bits cfg_ki] [bus_bits cfg_squelch] \
   sts_restart_done [bus_bits sts_overflow] [bus_bits sts_range] [bus_bits sts_discard] \
   frq_valid [bus_bits frq_user] [bus_bits frq_word] [bus_bits frq_old] frq_restart]
-place_edge_pins west [expr { $core_y1 + 0.5 }] [expr { $core_y2 - 168.0 - 2.0 }] $ports
+place_edge_pins west [expr { $core_y1 + 0.5 }] [expr { $core_y2 - 170.0 - 2.0 }] $ports
 
 check_pins_placed

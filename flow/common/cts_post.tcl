@@ -1,0 +1,119 @@
+# After the clock tree: SRAM clocks, constraints again, setup and hold repair
+
+global sram_clock_pins
+set block [ord::get_db_block]
+
+# Whether a clock net is reached from the clock port through buffers and
+# inverters alone, with no clock gate on the way
+proc free_running { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set input [$driver findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc pin_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# SRAM clocks on the register tree
+# An SRAM clock pin loads as much as 50 flops, which on a shared leaf took the
+# flops' clock slew to the limit. Each SRAM gets a leaf buffer of its own,
+# fed from the branch above the leaf of its nearest flop on an ungated branch,
+# so that it is clocked with the registers that launch into it and capture from it.
+set flop_clocks {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin eq "NULL" || ![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [$clock_pin getNet] ne "NULL" } {
+    lappend flop_clocks [concat [pin_center $clock_pin] [list $clock_pin]]
+  }
+}
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set checked [dict create]
+foreach pin $sram_clock_pins {
+  set sram [$pin getInst]
+  lassign [pin_center $pin] x y
+  set ranked {}
+  foreach flop $flop_clocks {
+    lassign $flop flop_x flop_y flop_pin
+    lappend ranked [list [expr { abs($flop_x - $x) + abs($flop_y - $y) }] $flop_pin]
+  }
+  set leaf ""
+  foreach candidate [lsort -integer -index 0 $ranked] {
+    set net [[lindex $candidate 1] getNet]
+    set name [$net getName]
+    if { ![dict exists $checked $name] } {
+      dict set checked $name [free_running $net]
+    }
+    if { [dict get $checked $name] } {
+      set leaf $net
+      break
+    }
+  }
+  if { $leaf eq "" } {
+    utl::error FLW 952 "No ungated clock leaf for [$sram getName]."
+  }
+  set branch ""
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set branch [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+
+  # The buffer stands 3 um out from the pin edge and is legalized later
+  regsub -all {[^A-Za-z0-9_]+} [$sram getName] _ base
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$base]
+  set net [odb::dbNet_create $block clknet_sram_$base]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$sram getBBox]
+  set side [expr { $x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1 }]
+  $buffer setLocation [expr { $x + $side * [ord::microns_to_dbu 3.0] }] $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 953 [format "%s clk on its own leaf from %s, beside the leaf of a flop %.1f um away" \
+    [$sram getName] [$branch getName] [ord::dbu_to_microns [lindex [lsort -integer -index 0 $ranked] 0 0]]]
+}
+global_connect
+
+# Constraints again, now that port budgets can count from the tree
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Shift paths get hold repair only with scan_en free. Its own paths to the
+# flops are constant in every mode that sign-off times, so they are not timed.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns

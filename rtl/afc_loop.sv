@@ -292,9 +292,15 @@ module afc_loop (
                                        : (stage3_bank[0] ? symbol_word[1] : symbol_word[0]);
   assign stage3_slot = {stage3_path[0], stage3_antenna};
 
+  // Each slot is written under its own compare. A write at a variable offset is read by
+  // Yosys as a shift by a negative amount, which Verilator simulates wrongly in the netlist
+  // Yosys writes, so the sign-off mutant runs saw slots 1 to 3 lost.
   always_comb begin
     merged_word = previous_word;
-    merged_word[32 * stage3_slot +: 32] = stage3_symbol;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (stage3_slot == 2'(slot))
+        merged_word[32 * slot +: 32] = stage3_symbol;
+    end
   end
 
   // Conjugate product, first half. We split the previous symbol into bytes so that the slot

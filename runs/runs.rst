@@ -1,11 +1,12 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner
-(SS, 0.63 V, 100 C) with ideal clocks, before the clock tree, so hold is not
-judged yet. Cells are logic cells without taps; area is standard-cell area
-without SRAMs. Overflow and DRC come with global and detailed routing, which no
-run has reached.
+One row for each run that decided something. Setup slack is at the slow corner
+(SS, 0.63 V, 100 C), with ideal clocks up to placement and propagated clocks after
+the tree; hold is at the fast corner. Cells are logic cells without taps (after the
+tree they include clock and hold buffers); area is standard-cell area without
+SRAMs. Routed figures are the flow's own; the whole sign-off runs are in
+``route-4.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +121,50 @@ run has reached.
      - not run
      - 6,394
      - n/a
+   * - route-1
+     - ccc3e4a (flow before commit)
+     - afc_slice
+     - GDS
+     - +79.4
+     - 0
+     - +10.3
+     - 10 edges over by 1
+     - 0
+     - 29,265
+     - 4,860
+   * - route-4
+     - ccc3e4a
+     - afc_slice
+     - GDS, whole sign-off
+     - +97.8
+     - 0
+     - +12.9
+     - 1 edge, free tracks left
+     - 0
+     - 28,952
+     - 4,830
+   * - route-4
+     - ccc3e4a
+     - afc_loop
+     - GDS, whole sign-off
+     - +41.2
+     - 0
+     - +12.5
+     - 2 edges, free tracks left
+     - 0
+     - 13,413
+     - 2,163
+   * - route-6
+     - ccc3e4a
+     - afc_slice
+     - GDS, quick sign-off
+     - +97.3
+     - 0
+     - +9.3
+     - 1 edge, free tracks left
+     - 0
+     - 28,918
+     - 4,828
 
 The records: ``sizing.rst`` (synth-1, sizing-48 and the choice of USERS),
-``place-1.rst`` and ``place-2.rst``.
+``place-1.rst``, ``place-2.rst`` and ``route-4.rst``.

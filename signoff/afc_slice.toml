@@ -65,3 +65,8 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 what = "constant_output"
 names = ["sts_rdata[10]", "sts_rdata[11]", "sts_rdata[12]", "sts_rdata[13]", "sts_rdata[14]", "sts_rdata[15]"]
 reason = "slice registers are at most 10 bits wide, so the upper read data bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "slice registers are at most 10 bits wide, so the upper write data bits are never stored"

@@ -295,6 +295,16 @@ whose estimate (synthesis counts plus 7,700) comes nearest 118,000. If 64 comes 
 ``USERS`` stays 64 and we add no logic. The first placement checks the allowance, and
 ``USERS`` is set again if the placed count is more than one step away from the estimate.
 
+The first synthesis replaced these estimates (records in ``runs/sizing.rst``). A user
+context costs about 235 cells, the slice came to 25,297 cells at 64 users and 21,537 at
+48, the loop to 12,104 and the top to about 2,800. The top's own count roughly doubles in
+placement, because its channel nets are buffered. At 56 users the first placement gave
+123,700 logic cells before trees, hold buffers and spares, so ``USERS`` is 48, the nearest
+to 118,000 in the accepted range. The planned sizes are corrected to the measured ones:
+at 48 users the placed logic (run place-2) is 24,507 a slice, 12,244 for the loop and 6,394
+for the top, 116,666 in all, and the routed slice holds 28,952 cells with its tree and
+hold buffers (run route-4).
+
 Areas use 0.36 um2 for a scan flop and 0.10 um2 for any other cell until the first
 synthesis replaces them. Utilization is standard cells, taps and spares plus macros,
 over the core area.
@@ -334,6 +344,11 @@ and 14,010 / 45.75 = 306 um wide. The loop stands over the full height above the
 channel, 195 um, and is 15,770 / 195 = 81 um wide. Across the die that gives
 10 + 306 + 10 + 81 = 407 um, and we round the outline to 410 x 205 um, which leaves 3 um
 at the east edge. Final figures snap to the row (0.27 um) and track grids.
+
+With the synthesized areas at 48 users the layout flow derives a slice core of
+318.87 x 46.17 um (171 rows, set by the 42 um chip buffers and their halos) and a loop
+core of 72.04 x 199.80 um, which gives a die of 414.1 x 212.2 um (run place-2). That is
+2% wider and 3.5% taller than the plan's outline, still about 2:1.
 
 Floorplan
 ---------

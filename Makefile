@@ -14,7 +14,8 @@ include $(PROJECT_ROOT)/flow/flow.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff
 LEVELS = afc_slice afc_loop afc_top
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CORES ?= 8
 
 .PHONY: help ci model-test bench early place images check-floorplan signoff
 help:
@@ -27,7 +28,7 @@ model-test:
 # Sign-off checks on the sources, one output folder each
 bench: $(addprefix bench-,$(LEVELS))
 bench-%:
-	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci-$*
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci-$*
 
 # Constraints and taps before routing
 early: early-afc_slice early-afc_loop early-afc_top

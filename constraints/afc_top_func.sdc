@@ -62,6 +62,10 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[11]}]
 # Asynchronous resets
 # Each reset port enters its own two-stage synchronizer, so only the wire to the first
 # stage is bounded, to one core period, and hold is not checked.
+# Each port gets an input delay of its own clock, since a maximum delay from a port
+# with none bounds nothing.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

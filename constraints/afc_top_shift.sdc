@@ -46,6 +46,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Resets
 # In test mode each reset port drives its distribution register directly, but it stays
 # asynchronous to the tester's clocks, so only the wire is bounded and hold is not checked.
+# Each port gets an input delay of its own clock, since a maximum delay from a port
+# with none bounds nothing.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

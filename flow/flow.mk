@@ -12,7 +12,7 @@ SYNTH_DIR ?= $(PROJECT_ROOT)/build/synth
 IMAGE_EXE ?= openroad
 LEVELS = afc_slice afc_loop afc_top
 PARTITIONS = afc_slice afc_loop
-PLACE_SCRIPTS = floorplan_util.tcl pdn_block.tcl scan_insert.tcl scan_stitch.tcl place_repair.tcl
+PLACE_SCRIPTS = floorplan_util.tcl pdn_block.tcl keep_registers.tcl spares.tcl scan_insert.tcl scan_stitch.tcl place_repair.tcl
 
 # The platform sets its own list after the design's, so it goes on the command line.
 # DFFHQx4 has no scan twin, and the HB delay cells stay out until hold repair.
@@ -58,7 +58,7 @@ $(call results,$(1))/1_2_yosys.v: $(SYNTH_DIR)/$(1)/$(1).v $(SYNTH_DIR)/$(1)/$(1
 	cp $(SYNTH_DIR)/$(1)/$(1).v $$@
 	cp $(SYNTH_DIR)/$(1)/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-gp $(1)-def $(1)-netlist $(1)-report $(1)-image $(1)-clean
+.PHONY: $(1)-floorplan $(1)-place $(1)-gp $(1)-def $(1)-netlist $(1)-report $(1)-image $(1)-final-image $(1)-clean
 $(1)-floorplan: $(call results,$(1))/1_2_yosys.v
 	$(call orfs,$(1)) floorplan
 
@@ -88,6 +88,14 @@ $(call reports,$(1))/3_place.png: $(call results,$(1))/3_place.def
 	  RUN_SCRIPT=$(FLOW_DIR)/common/save_image.tcl RUN_LOG_NAME_STEM=3_place_image \
 	  IMAGE_DEF=$$< IMAGE_FILE=$$@
 
+# Picture of the routed layout
+$(1)-final-image: $(call reports,$(1))/6_final.png
+
+$(call reports,$(1))/6_final.png: $(call results,$(1))/6_final.def
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run OPENROAD_EXE=$(IMAGE_EXE) \
+	  RUN_SCRIPT=$(FLOW_DIR)/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_image \
+	  IMAGE_DEF=$$< IMAGE_FILE=$$@
+
 $(1)-clean:
 	rm -rf $(FLOW_BUILD)/$(1)
 endef
@@ -95,7 +103,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,3_1_place_gp_skip_io 3_place,$(eval $(call STAGE_RULES,$(level),$(stage)))))
 
-# Clock tree, routing and the final layout of a partition. The stock flow
+# Clock tree, routing and the final layout of each level. The stock flow
 # does not see our hooks, so a changed hook clears its stage and the later ones.
 CTS_SCRIPTS = back_end.mk cts_pre.tcl cts_post.tcl
 GRT_SCRIPTS = grt_pre.tcl
@@ -124,26 +132,30 @@ $(call results,$(1))/6_final.def $(call results,$(1))/6_final.gds &: $(call resu
 	$(call orfs,$(1)) finish
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call BACK_END_RULES,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call BACK_END_RULES,$(level))))
 
-# Abstracts: one session for each corner, from the constraints as written and
-# with WRITE_VIEWS set, which leaves out the input driving cells
+# The top's GDS takes in the partitions' own
+$(call results,afc_top)/6_final.def: $(foreach p,$(PARTITIONS),$(call results,$(p))/6_final.gds)
+
+# Abstracts of the routed partitions: one session for each corner, from the
+# constraints as written and with WRITE_VIEWS set, which leaves out the input
+# driving cells
 define ABSTRACT_RULES
 .PHONY: $(1)-abstract
 $(1)-abstract: $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_fast.lib $(call results,$(1))/$(1)_typical.lib
 
-$(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib: $(call results,$(1))/3_place.odb
+$(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib: $(call results,$(1))/6_final.def $(FLOW_DIR)/common/write_abstract.tcl
 	WRITE_VIEWS=1 $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_SOURCE=3_place CORNERS=slow
+	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_SOURCE=6_final CORNERS=slow
 
 $(call results,$(1))/$(1)_fast.lib: $(call results,$(1))/$(1)_slow.lib
 	WRITE_VIEWS=1 $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_SOURCE=3_place CORNERS=fast
+	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_SOURCE=6_final CORNERS=fast
 
 # Sign-off's typical corner reads this one
 $(call results,$(1))/$(1)_typical.lib: $(call results,$(1))/$(1)_slow.lib
 	WRITE_VIEWS=1 $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_SOURCE=3_place CORNERS=typical
+	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_SOURCE=6_final CORNERS=typical
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call ABSTRACT_RULES,$(level))))

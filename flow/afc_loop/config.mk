@@ -28,23 +28,39 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 #
 # The height matches four slices and the three 4 um gaps between them,
 # 4 x 47.25 + 12 = 201 um of die, or 740 rows (199.8 um) of core. The width
-# follows from the utilization target of 54%, counted as cells, taps and
-# macros over the core on the final layout:
+# follows from the utilization target of 54%, counted as cells, taps, spares
+# and macros over the core on the final layout. The growth from synthesis to
+# the routed layout is the one measured in route-4:
 #   synthesized cells without SRAMs                    1672.8 um2
 #   scan flops, 2749 x 0.0729 more                     +200.4 um2
-#   repair, clock tree, hold buffers and spares, 12%   +224.8 um2
-#   taps, 1908 x 0.0292                                 +55.7 um2
+#   repair, clock tree and hold buffers (route-4)      +283.0 um2
+#   spares, 57 clusters x 0.977                         +55.7 um2
+#   taps, about 1950 x 0.0292                           +56.9 um2
 #   SRAMs, 4 x 1404.48                                +5617.9 um2
-#   core (7771.6 / 0.54) / 199.8 um = 72.03 um, on the 0.054 um site grid 72.036 um
-# A margin of 0.54 um (2 rows) all round holds the pins.
-export DIE_AREA = 0 0 73.116 200.880
-export CORE_AREA = 0.540 0.540 72.576 200.340
+#   core (7886.7 / 0.54) / 199.8 um = 73.10 um
+# We take 1371 sites (74.034 um), which leaves about 0.7% for the spread of
+# hold repair. A margin of 0.54 um (2 rows) all round holds the pins.
+export DIE_AREA = 0 0 75.114 200.880
+export CORE_AREA = 0.540 0.540 74.574 200.340
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(FLOW_DIR)/common/pdn_block.tcl
+
+# Registers that the B stepping reads: the new-path flag beside the
+# difference enable and the slot power's exponent beside the integrator's
+# update enable
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/common/keep_registers.tcl
+export KEEP_REGISTERS = new_path* exponent*
+
+# Spares: 3 x 19 clusters over the core. Those whose grid point falls on an
+# SRAM go to the nearest rows in the spine.
+export POST_PDN_TCL = $(FLOW_DIR)/common/spares.tcl
+export SPARE_GRID = 0.54 0.54 74.574 200.34 3 19
+export SPARE_FLAVOR = L
+export SPARE_CLOCK = core_clk
 
 # Scan: two chains on core_clk
 # The scan ports sit at the south end of the west edge, and the top reaches

@@ -30,19 +30,34 @@ export ADDITIONAL_LIBS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p)
 # Floorplan
 #
 # The outline follows from the partitions and the channels between them:
-#   width   10 + 319.95 (slice) + 10 + 73.116 (loop) + 1 = 414.066 um
+#   width   10 + 336.096 (slice) + 10 + 75.114 (loop) + 1 = 432.21 um
 #   height  10 + 4 x 47.25 (slices) + 3 x 4 (gaps) + 1    = 212.0 um
 # The core keeps 0.54 um all round, rounded up to sites and rows, which gives
-# a die of 414.072 x 212.22 um. Partitions keep a 1 um row halo, so the 4 um
+# a die of 432.216 x 212.22 um. Partitions keep a 1 um row halo, so the 4 um
 # gaps between strips still hold two rows for clock buffers.
-export DIE_AREA = 0 0 414.072 212.220
-export CORE_AREA = 0.540 0.540 413.532 211.680
+export DIE_AREA = 0 0 432.216 212.220
+export CORE_AREA = 0.540 0.540 431.676 211.680
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 1 1
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Spares along the channels, at most 30 um apart: the northern half of the
+# south channel, the west channel, the eastern half of the channel beside the
+# loop and the three gaps between strips. The other halves hold the boundary
+# register regions.
+export POST_PDN_TCL = $(FLOW_DIR)/common/spares.tcl
+export SPARE_GRID = 0.54 5.0 431.676 9.984 15 1 \
+  0.54 9.984 9.984 211.68 1 7 \
+  351.1 9.984 356.064 211.68 1 7 \
+  9.984 57.234 346.08 61.2 12 1 \
+  9.984 108.45 346.08 112.416 12 1 \
+  9.984 159.666 346.08 163.632 12 1
+export SPARE_FLAVOR = L
+export SPARE_CLOCK = core_clk
+export SPARE_IN_SOFT_BLOCKAGES = 1
 
 # Scan: one chain for each clock
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_insert.tcl
@@ -59,9 +74,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 # Port registers stand next to their pins (macros.tcl), so a buffer on each
 # port would only add a cell and its delay.
 export DONT_BUFFER_PORTS = 1
+# These meet logic at once and get a buffer each
+export PORT_BUFFERS = core_rst_n ring_rst_n scan_in[1]
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 export NUM_CORES = 4
+
+# The partitions' layouts go into the top's GDS
+export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))/6_final.gds)
+
+include $(FLOW_DIR)/common/back_end.mk

@@ -11,7 +11,7 @@ set_wire_rc -clock -layer M5
 global sram_clock_pins
 set sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  if { ![string match fakeram* [[$inst getMaster] getName]] } {
     continue
   }
   set pin [$inst findITerm clk]

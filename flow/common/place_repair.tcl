@@ -3,6 +3,24 @@
 # This step's script does not set the cell list, and without it the repair
 # sized buffers down to the hold cells.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Inputs that meet logic straight from the port get a buffer at their pin
+if { [info exists ::env(PORT_BUFFERS)] } {
+  set block [ord::get_db_block]
+  foreach port $::env(PORT_BUFFERS) {
+    set bterm [$block findBTerm $port]
+    if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+      utl::error FLW 980 "No net on port $port."
+    }
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [ord::dbu_to_microns [expr { min(max([$box xMin], [$core xMin]), [$core xMax]) }]]
+    set y [ord::dbu_to_microns [expr { min(max([$box yMin], [$core yMin]), [$core yMax]) }]]
+    regsub -all {[^A-Za-z0-9_]+} $port _ base
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+      -location [list $x $y] -buffer_name port_buffer_$base -net_name port_$base
+  }
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0
 detailed_placement

@@ -33,6 +33,8 @@ foreach inst [$block getInsts] {
   foreach pin {CLK D QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
   }
+  set protected [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_$flavor"]
   set scan_flop [odb::dbInst_create $block $scan_master $name]
@@ -42,6 +44,7 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  $scan_flop setDoNotTouch $protected
   incr swapped
 }
 

@@ -90,6 +90,9 @@ dict for { clock indexes } $chains_of_clock {
   set flops {}
   foreach register [all_registers -clock [get_clocks $clock] -edge_triggered] {
     set inst [sta::sta_to_db_inst $register]
+    if { [string match spare_* [$inst getName]] } {
+      continue
+    }
     if { [$inst findITerm SI] ne "NULL" } {
       lappend flops $inst
     }
@@ -123,12 +126,22 @@ dict for { clock indexes } $chains_of_clock {
     # scan_in, through every flop, to scan_out
     set previous [port_net $block "scan_in\[$index\]"]
     foreach inst $ordered {
+      # Registers kept unread for the B stepping are dont_touch, and their
+      # output may have no net yet
+      set protected [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       set scan_input [$inst findITerm SI]
       if { [$scan_input getNet] ne "NULL" } {
         $scan_input disconnect
       }
       $scan_input connect $previous
-      set previous [[$inst findITerm QN] getNet]
+      set output [$inst findITerm QN]
+      if { [$output getNet] eq "NULL" } {
+        regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ base
+        $output connect [odb::dbNet_create $block scan_${base}_qn]
+      }
+      set previous [$output getNet]
+      $inst setDoNotTouch $protected
     }
 
     # The RTL ties the scan outputs low: drop the tie and drive the port from the chain

@@ -1,4 +1,4 @@
-include = "signoff/afc_loop.limits.toml"
+include = ["signoff/afc_loop.limits.toml", "signoff/afc_loop.sources.toml"]
 design = "designs/afc_loop.json"
 
 [files]

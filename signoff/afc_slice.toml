@@ -1,4 +1,4 @@
-include = "signoff/afc_slice.limits.toml"
+include = ["signoff/afc_slice.limits.toml", "signoff/afc_slice.sources.toml"]
 design = "designs/afc_slice.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/afc_top.limits.toml"
+include = ["signoff/afc_top.limits.toml", "signoff/afc_top.sources.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,171 @@
+Lishui-AFC layout checks
+========================
+
+These checks hold each level's final layout to the targets of the specification that
+the sign-off command does not judge in our terms: the SLVT share, utilization, the top's
+channels, the spare cells for the B stepping, clock-pin slew, and timing flat across
+the partitions. Each is a script that reads the final layout of a level, prints its
+figures and exits with 0 when the target is met, 1 when it is missed, and 2 when an
+input is missing or can't be read. A check that can't run therefore fails.
+
+Running them
+------------
+
+``make signoff-scripts`` runs every check on every level where it applies, carries on
+past a failure and names the checks that failed. Each check also has its own target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Runs
+   * - ``check-slvt``
+     - SLVT share of the slice, the loop and the top, and flat over the top
+   * - ``check-utilization``
+     - utilization of each level (the top's figure is printed, not judged)
+   * - ``check-channels``
+     - channel widths of the top
+   * - ``check-spares``
+     - spare clusters of each level
+   * - ``check-clock-slew``
+     - clock-pin slew of each level in both modes at the slow, fast and typical corners
+   * - ``flat-timing``
+     - setup and hold of each level in both modes at the three corners, the top flat
+   * - ``check-scripts-selftest``
+     - every check on small layouts that it must pass or refuse
+
+A target ending in the level, mode and corner runs one timing session, for example
+``make flat-timing-afc_top-func-fast``. The timing sessions are independent, so
+``make -j3`` runs three at a time. Each takes a few seconds for a partition and under
+half a minute for the flat top.
+
+The checks read the flow's results in ``build/flow/LEVEL/results/asap7/LEVEL/base``
+(``6_final.def`` and ``6_final.v``), the partitions' abstract LEFs beside them, and the
+extraction of the sign-off run of each level in ``build/signoff/LEVEL/parasitics``
+(``SS.spef``, ``FF.spef`` and ``TT.spef`` for the slow, fast and typical corners). Every
+input can be set on the make command line, with ``FINAL_DEF_LEVEL``,
+``FINAL_NETLIST_LEVEL``, ``ABSTRACT_LEF_LEVEL``, ``SPEF_DIR_LEVEL`` or
+``SPEF_LEVEL_CORNER``. To time with the flow's own extraction instead, set each
+``SPEF_LEVEL_CORNER`` to that level's ``6_final.spef``. Reports go to
+``build/checks``.
+
+SLVT share
+----------
+
+``check_slvt.py`` counts the standard cells of the final DEF, leaving out taps, fill
+and decap cells (LEF class ``CORE WELLTAP`` and ``CORE SPACER``) and every macro, and
+counts as SLVT each cell whose name ends in ``_ASAP7_75t_SL``. Spares, ties, clock
+buffers and hold buffers are all counted. At most 28% may be SLVT in each level. For
+the top the share is also taken flat, as the top's own cells plus each partition
+instance's count from that partition's final DEF, which must be given for every
+partition instance the top holds.
+
+Utilization
+-----------
+
+``check_utilization.py`` adds the area of the standard cells, taps and spares to that
+of the macros (SRAMs, and at the top the partitions) and divides by the core area, which
+is the box around every row of the DEF. Fill and decap cells are left out. The slice
+may reach 52% and the loop 54%, and the top's figure is printed only, since its
+partitions fill most of it. Areas come from the LEF sizes, so a cell placed outside
+the core still counts.
+
+Top channels
+------------
+
+``check_channels.py`` takes the placed box of each partition in the top's final DEF
+(its origin and orientation, with the size from the partition's abstract LEF) and, for
+each side of each partition, measures the gap to the nearest partition that faces that
+side, or else to the core edge. That covers the west and south channels, the channel
+between the slices and the loop, the gaps between strips and the slivers on the north
+and east. Every gap must be 10 um at most, and overlapping partitions fail. What lies
+in a channel (cells, blockages, routing) is not looked at.
+
+Spares
+------
+
+``check_spares.py`` finds the spare clusters by name, ``spare_K_KIND``, and checks
+each kind's cell whatever its Vt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Kind
+     - Cell
+     - Counted as
+   * - ``nand2``
+     - NAND2x1
+     - NAND2
+   * - ``nor2``
+     - NOR2x1
+     - NOR2
+   * - ``xor2``
+     - XOR2x1
+     - XOR2
+   * - ``inv``
+     - INVx1
+     - inverter
+   * - ``mux2_ao22``, ``mux2_inv``
+     - AO22x1, INVx1
+     - one MUX2, when both are there and the inverter's output is on the AO22's B1
+   * - ``flop``
+     - SDFHx1
+     - scan flop
+   * - ``tie``
+     - TIELOx1
+     - not a spare, it holds the cluster's inputs low
+
+The spares' area without the ties must be at least 2% of the level's standard-cell
+area, which is counted as for the SLVT share (spares and ties included, taps, fill,
+decap and macros left out). Every other standard cell must have each of the six
+functions within 20 um, centre to centre. For the MUX2 both cells of the pair must be
+that close. At the top only the top's own cells are held to the top's own spares,
+because the partitions carry their own. Every spare input must be on a net driven by a
+tie cell alone, except the AO22's B1, which is driven by its own inverter, and every
+flop's CLK must be on a net that the DEF marks as a clock net. No spare output may
+drive anything but the pair's B1, and a spare tie may drive only spare inputs. Which
+flop is on which clock, and whether a spare will meet timing once used, are left to the
+stepping's own checks.
+
+Clock-pin slew
+--------------
+
+``clock_slew.tcl`` reads the level's final netlist, the partitions' netlists at the
+top, and the extraction of every level, applies the mode's constraints
+(``constraints/LEVEL_MODE.sdc``) with propagated clocks, and takes the slew at every
+clock pin that a clock reaches. A clock pin is an input that Liberty marks as a clock,
+so register and SRAM clocks and clock-gate inputs count, and tree buffers do not. Each
+pin's limit is its Liberty ``max_transition``, or the library's default (320 ps for
+the cells and 227 ps for the SRAMs), and a ``set_max_transition`` on the design or on
+clock paths in the constraints lowers it. Our constraints set none, so the check
+reports the worst slew against Liberty, which is far looser than the 60 ps at the
+typical corner that sign-off asks of ASAP7 clocks. The report names the worst pin and
+the pin with the least margin.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` reads the same netlists, Liberty and constraints. At the top it
+reads the top's extraction and then each partition's under every instance of it, so
+the top's nets and the partitions' nets join at the partitions' pins and no abstract
+is used. It reports setup and hold WNS and TNS and the three worst endpoints of each,
+and fails on any negative slack. It also fails when a driver that has loads is not
+annotated, or is annotated only in part (a net that a partition's extraction leaves
+open at a pin with no top net to meet it). Drivers of constants and of nets without
+loads are left out. Unconstrained endpoints fail too, except pins held constant and
+input ports that drive nothing. The Liberty files are the kit's LVT and SLVT sets for
+the corner and the SRAMs' typical views, which the constraints derate by corner.
+Partitions alone are timed the same way, with no sub-blocks.
+
+Self-test
+---------
+
+``make check-scripts-selftest`` writes small DEFs, netlists, extractions and
+constraints into ``build/checks/selftest`` and runs every check on them. It requires
+each check to pass a good case and to fail each bad one with the expected line, for
+example a slice of 2 SLVT cells in 3, two partitions 12 um apart, a spare cluster
+without its MUX2 inverter or with its flop off the clock net, a partition without its
+extraction, a top net missing from the top's extraction, a period too short, an
+output without a delay, and a clock net loaded until its slew passes Liberty's limit.

@@ -4,11 +4,13 @@
 #   make sim TEST=workload   one testbench run on the RTL
 #   make synth               every level's netlist
 #   make place               every level placed, with pictures
-#   make signoff             every level through the sign-off command (outside CI)
+#   make signoff             every level rebuilt to GDS, through the sign-off command
+#                            and the project's own checks (outside CI)
 
 .DEFAULT_GOAL := help
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_ROOT)/flow/flow.mk
+include $(PROJECT_ROOT)/scripts/checks.mk
 .DEFAULT_GOAL := help
 
 SIGNOFF ?= signoff
@@ -25,18 +27,26 @@ help:
 model-test:
 	cd $(PROJECT_ROOT) && python3 model/test_model.py
 
+# SRAM views for sign-off, without the kit's placeholder power
+SRAMS = fakeram_256x64 fakeram_256x128 fakeram7_64x28
+SRAM_VIEWS = $(addprefix $(PROJECT_ROOT)/build/views/,$(addsuffix .lib,$(SRAMS)))
+.PHONY: sram-views
+sram-views: $(SRAM_VIEWS)
+$(SRAM_VIEWS) &: $(PROJECT_ROOT)/scripts/sram_power_views.py
+	python3 $< $(FLOW_HOME)/platforms/asap7/lib/NLDM $(PROJECT_ROOT)/build/views $(SRAMS)
+
 # Sign-off checks on the sources, one output folder each
 bench: $(addprefix bench-,$(LEVELS))
-bench-%:
+bench-%: sram-views
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci-$*
 
 # Constraints and taps before routing
 early: early-afc_slice early-afc_loop early-afc_top
-early-afc_slice: $(call results,afc_slice)/3_place.def
+early-afc_slice: $(call results,afc_slice)/3_place.def sram-views
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/afc_slice.toml --early $< --out $(SIGNOFF_OUT)/early-afc_slice
-early-afc_loop: $(SYNTH_DIR)/afc_loop/afc_loop.v
+early-afc_loop: $(SYNTH_DIR)/afc_loop/afc_loop.v sram-views
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/afc_loop.toml --early $< --out $(SIGNOFF_OUT)/early-afc_loop
-early-afc_top: $(SYNTH_DIR)/afc_top/afc_top.v
+early-afc_top: $(SYNTH_DIR)/afc_top/afc_top.v sram-views
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/afc_top.toml --early $< --out $(SIGNOFF_OUT)/early-afc_top
 
 # Placement and pictures
@@ -52,8 +62,33 @@ equiv-placed-afc_slice: afc_slice-netlist
 	  EQUIV_NETLIST=$(call results,afc_slice)/3_place.v
 
 # Landing checks
-ci: model-test bench flow-ci early check-floorplan equiv-placed-afc_slice
+ci: model-test bench flow-ci early check-floorplan equiv-placed-afc_slice check-scripts-selftest
 
 # Every level through the sign-off command
+# Partitions come first, since the top reads their layouts, their views and
+# their own runs' power. Each run writes build/signoff/LEVEL, which the
+# project's checks read afterwards. A failing run does not stop the others.
+SIGNOFF_RUN_CORES ?= 4
+.PHONY: signoff signoff-layouts signoff-runs power-sources $(addprefix signoff-run-,$(LEVELS))
 signoff:
-	$(foreach level,$(LEVELS),cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(level).toml;)
+	@failed=""; \
+	for step in signoff-layouts power-sources signoff-runs signoff-scripts check-scan-shift check-reset-x; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-layouts: $(addsuffix -final,$(LEVELS)) partitions $(addsuffix -final-image,$(LEVELS))
+
+signoff-runs: $(addprefix signoff-run-,$(LEVELS))
+signoff-run-afc_top: signoff-run-afc_slice signoff-run-afc_loop
+$(addprefix signoff-run-,$(LEVELS)): signoff-run-%: sram-views
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_ARGS)
+
+# The committed feed points must match the routed layouts they come from
+power-sources:
+	mkdir -p $(PROJECT_ROOT)/build/power_sources
+	python3 $(PROJECT_ROOT)/scripts/power_sources.py $(foreach level,afc_top afc_slice afc_loop,$(call results,$(level))/6_final.def) \
+	  $(PROJECT_ROOT)/build/power_sources
+	$(foreach level,$(LEVELS),diff -q $(PROJECT_ROOT)/build/power_sources/$(level).sources.toml $(PROJECT_ROOT)/signoff/$(level).sources.toml &&) true

@@ -7,18 +7,23 @@ def = "build/flow/afc_loop/results/asap7/afc_loop/base/6_final.def"
 gds = "build/flow/afc_loop/results/asap7/afc_loop/base/6_final.gds"
 
 # Memories
+# Their timing views are the kit's, without the kit's placeholder power, so that
+# each SRAM's power is the specification's estimate (scripts/sram_power_views.py).
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+lib = { slow = "build/views/fakeram_256x128.lib", typical = "build/views/fakeram_256x128.lib", fast = "build/views/fakeram_256x128.lib" }
 
 # The slices' memories, for the top's testbench
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
+lib = { slow = "build/views/fakeram7_64x28.lib", typical = "build/views/fakeram7_64x28.lib", fast = "build/views/fakeram7_64x28.lib" }
 
 # Modes
 [[mode]]

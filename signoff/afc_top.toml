@@ -20,17 +20,22 @@ gds = "build/flow/afc_loop/results/asap7/afc_loop/base/6_final.gds"
 lib = { slow = "build/flow/afc_loop/results/asap7/afc_loop/base/afc_loop_slow.lib", typical = "build/flow/afc_loop/results/asap7/afc_loop/base/afc_loop_typical.lib", fast = "build/flow/afc_loop/results/asap7/afc_loop/base/afc_loop_fast.lib" }
 
 # Memories inside the partitions
+# Their timing views are the kit's, without the kit's placeholder power, so that
+# each SRAM's power is the specification's estimate (scripts/sram_power_views.py).
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+lib = { slow = "build/views/fakeram_256x128.lib", typical = "build/views/fakeram_256x128.lib", fast = "build/views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
+lib = { slow = "build/views/fakeram7_64x28.lib", typical = "build/views/fakeram7_64x28.lib", fast = "build/views/fakeram7_64x28.lib" }
 
 # Modes
 [[mode]]

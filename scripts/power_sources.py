@@ -14,8 +14,8 @@ import re
 import sys
 from pathlib import Path
 
-SOC_PITCH = 21.6
-SOC_VDD_OFFSET = 5.4
+SOC_PITCH = 20.0
+SOC_VDD_OFFSET = 5.0
 RAILS = ("VDD", "VSS")
 
 

@@ -20,6 +20,9 @@ if { [info exists ::env(PORT_BUFFERS)] } {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
       -location [list $x $y] -buffer_name port_buffer_$base -net_name port_$base
   }
+
+  # Repair would take them out again, since they cost delay on a path that meets
+  set_dont_touch [get_cells port_buffer_*]
 }
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0

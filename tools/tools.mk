@@ -121,3 +121,37 @@ sim:
 
 sim-all:
 	$(foreach test,$(TESTS),$(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk sim TEST=$(test) &&) true
+
+# Gate-level runs of a level's final netlist
+#
+#   make -f tools/tools.mk scan-shift-afc_slice   a pattern through every scan chain
+#   make -f tools/tools.mk reset-x-afc_loop       no unknown control output after reset
+#
+# NETLIST names another netlist of the level, and NETLIST_afc_slice and NETLIST_afc_loop
+# the partitions' netlists that the top's runs read. Cells come from the kit's models,
+# the SRAMs and the clock gate from the testbench models. The runs are four-state and
+# without delays.
+GATE_SIM_DIR ?= $(BUILD_DIR)/gatesim
+GATE_LEVELS = $(SYNTH_LEVELS)
+GATE_MODELS = $(wildcard $(PROJECT_ROOT)/tb/models/*.sv)
+GATE_SIM_CMD = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps -f {files} --top {top} --seed $(SEED) \
+  --threads $(THREADS)
+final_netlist = $(BUILD_DIR)/flow/$(1)/results/asap7/$(1)/base/6_final.v
+gate_netlist = $(abspath $(or $(NETLIST),$(call final_netlist,$(1))))
+gate_partitions_afc_top = $(foreach p,$(PARTITION_LEVELS),$(p)=$(abspath $(or $(NETLIST_$(p)),$(call final_netlist,$(p)))))
+gate_inputs = $(call gate_netlist,$(1)) $(foreach p,$(gate_partitions_$(1)),$(lastword $(subst =, ,$(p))))
+gate_args = $(call gate_netlist,$(1)) $(addprefix --partition ,$(gate_partitions_$(1))) \
+  --models $(GATE_MODELS) --simulator '$(GATE_SIM_CMD)'
+need_files = for file in $(1); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+
+.PHONY: check-scan-shift check-reset-x $(addprefix scan-shift-,$(GATE_LEVELS)) $(addprefix reset-x-,$(GATE_LEVELS))
+check-scan-shift: $(addprefix scan-shift-,$(GATE_LEVELS))
+check-reset-x: $(addprefix reset-x-,$(GATE_LEVELS))
+
+$(addprefix scan-shift-,$(GATE_LEVELS)): scan-shift-%:
+	@$(call need_files,$(call gate_inputs,$*))
+	cd $(PROJECT_ROOT) && python3 scripts/scan_shift.py $* $(call gate_args,$*) --out $(GATE_SIM_DIR)/scan-$*
+
+$(addprefix reset-x-,$(GATE_LEVELS)): reset-x-%:
+	@$(call need_files,$(call gate_inputs,$*))
+	cd $(PROJECT_ROOT) && python3 scripts/reset_x.py $* $(call gate_args,$*) --out $(GATE_SIM_DIR)/reset-$*

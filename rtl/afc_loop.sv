@@ -801,4 +801,22 @@ module afc_loop (
     end
   end
 
+  // update latency
+  // A slot end that issues straight from the input register must leave the output register
+  // 11 edges later, 12 after its pilot was on the port. With the top's register and the
+  // slice's two edges to its frequency SRAM that makes 15 of the 17 allowed.
+  let slot_end_issued = in_accept && in_data[PILOT_LAST_BIT] && fifo_empty && issue;
+
+  update_latency_a : assert property (@(posedge core_clk) disable iff (!reset_n)
+      $past(slot_end_issued, 11)
+      |-> frq_valid && !frq_restart && frq_user == $past(in_data[USER_LSB +: 8], 11))
+    begin
+      if ($past(slot_end_issued, 11))
+        $display("Update latency: 12 edges from pilot_data to frq_valid of the loop (user %0d)",
+                 frq_user);
+    end
+    else
+      $error("Update of user %0d did not leave the loop 12 edges after its last pilot",
+             $past(in_data[USER_LSB +: 8], 11));
+
 endmodule

@@ -368,4 +368,22 @@ module afc_slice #(
     end
   end
 
+  // update latency
+  // An update at the port must be at the frequency SRAM's pins in the next cycle, so it is
+  // written at the second edge.
+  update_latency_a : assert property (@(posedge core_clk) disable iff (reset)
+      $past(frq_valid)
+      |-> u_freq.ce
+          && u_freq.we
+          && u_freq.addr == $past(frq_user)
+          && u_freq.wdata === $past(frq_word))
+    begin
+      if ($past(frq_valid))
+        $display("Update latency: 2 edges from frq_valid of the slice to its frequency SRAM (user %0d)",
+                 u_freq.addr);
+    end
+    else
+      $error("Update of local user %0d did not reach the frequency SRAM at the second edge",
+             $past(frq_user));
+
 endmodule

@@ -343,4 +343,21 @@ module afc_top (
   // The top's own chains are stitched in layout
   assign scan_out[11:10] = 2'b00;
 
+  // Update latency
+  // The top must add exactly one register between the loop and the owning slice.
+  update_latency_a : assert property (@(posedge core_clk) disable iff (!core_reset_n)
+      $past(loop_frq_valid)
+      |-> frq_valid == SLICES'(1 << $past(loop_frq_user[1:0]))
+          && frq_user == $past(loop_frq_user[7:2])
+          && frq_word === $past(loop_frq_word)
+          && frq_old === $past(loop_frq_old)
+          && frq_restart === $past(loop_frq_restart))
+    begin
+      if ($past(loop_frq_valid))
+        $display("Update latency: 1 edge from the loop to slice %0d", $past(loop_frq_user[1:0]));
+    end
+    else
+      $error("Update of user %0d did not reach its slice one edge after the loop",
+             $past(loop_frq_user));
+
 endmodule

@@ -169,3 +169,29 @@ example a slice of 2 SLVT cells in 3, two partitions 12 um apart, a spare cluste
 without its MUX2 inverter or with its flop off the clock net, a partition without its
 extraction, a top net missing from the top's extraction, a period too short, an
 output without a delay, and a clock net loaded until its slew passes Liberty's limit.
+
+Scan shift and reset
+--------------------
+
+Two gate-level checks run each level's final netlist in the four-state simulator,
+without delays, with the kit's cell models and the testbench's models of the SRAMs
+and the clock gate (``make check-scan-shift`` and ``make check-reset-x``, through
+``tools/``).
+
+``scan_shift.py`` traces every chain from ``scan_in`` to ``scan_out`` through the scan
+flops and the inverters between them, through the partitions at the top, and requires
+every scan flop but the spares to be on exactly one chain of its own clock. It then
+holds ``scan_en`` and ``test_mode`` high and shifts a marker pattern through each
+chain, and compares what leaves ``scan_out``, allowing for the inversions it counted,
+after exactly the chain's length. It fails on a mismatch, an unknown value, a missing
+or untraceable chain, or chains ending at each other's outputs.
+
+``reset_x.py`` starts from every flop and SRAM unknown, holds ``core_rst_n`` low for
+144 core cycles and ``ring_rst_n`` for 4 ring cycles with the data inputs unknown, and
+then watches 399 cycles. Every valid, ``ring_out_valid`` and the status counters must be
+known, and a data bus may be unknown only while its valid is low. ``scan_out`` is not
+checked here.
+
+Both were seen to fail on netlist copies with one flop's ``SE`` tied low, one ``SI``
+cut, two scan outputs swapped, and one reset term removed from a loop register. These
+cases are not kept as make targets.

@@ -8,7 +8,10 @@ import re
 import sys
 
 PLATFORM_LEF = "platforms/asap7/lef"
-UTILIZATION_TOLERANCE = 3.0
+# Placement leaves room below the final target for the clock tree and hold
+# buffers, which added 3.0 points in the slice from placement to the final layout
+# (run route-7).
+UTILIZATION_ROOM = 6.0
 
 # Expected pin edge by port name
 PIN_SIDES = {
@@ -185,8 +188,9 @@ def check_utilization(checker, level, design, sizes, core):
     utilization = 100.0 * area / core_area
     if level in UTILIZATION:
         target = UTILIZATION[level]
-        checker.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                      "utilization %.1f%% within %.0f points of %.0f%%" % (utilization, UTILIZATION_TOLERANCE, target))
+        checker.check(target - UTILIZATION_ROOM <= utilization <= target,
+                      "utilization %.1f%% at placement, at most %.0f points below the final %.0f%%"
+                      % (utilization, UTILIZATION_ROOM, target))
     else:
         print("info  utilization %.1f%% of the core (channels only)" % utilization)
 
@@ -404,7 +408,8 @@ def check_scan(checker, level, design, config):
         checker.check(roots == {clock}, "chain %s stays on %s (clocks traced: %s)" % (index, clock, " ".join(sorted(str(r) for r in roots))))
         if members:
             checker.check("sync_stage1" not in members[-1], "chain %s does not end on a synchronizer's first stage" % index)
-    missed = scan_flops - on_chain
+    # Spare flops stay off the chains until an ECO uses them
+    missed = {flop for flop in scan_flops - on_chain if not flop.startswith("spare_")}
     checker.check(not missed, "every scan flop is on a chain (%d missed)" % len(missed))
 
 

@@ -345,10 +345,15 @@ channel, 195 um, and is 15,770 / 195 = 81 um wide. Across the die that gives
 10 + 306 + 10 + 81 = 407 um, and we round the outline to 410 x 205 um, which leaves 3 um
 at the east edge. Final figures snap to the row (0.27 um) and track grids.
 
-With the synthesized areas at 48 users the layout flow derives a slice core of
+With the synthesized areas at 48 users the layout flow first derived a slice core of
 318.87 x 46.17 um (171 rows, set by the 42 um chip buffers and their halos) and a loop
-core of 72.04 x 199.80 um, which gives a die of 414.1 x 212.2 um (run place-2). That is
-2% wider and 3.5% taller than the plan's outline, still about 2:1.
+core of 72.04 x 199.80 um (run place-2). The routed layouts then grew more than the 12%
+allowed for the tree, hold buffers and repair: 17.4% in the slice and 15.2% in the loop
+(run route-4), with the spares still to come. The cores are sized again from those
+measured growths and the spares, which gives a slice core of 335.016 x 46.17 um, a loop
+core of 74.034 x 199.80 um and a die of 432.216 x 212.22 um (run route-7). That is 5%
+wider and 3.5% taller than the plan's outline, still about 2:1. The routed utilization
+is 51.7% in the slice and 53.6% in the loop.
 
 Floorplan
 ---------
@@ -606,13 +611,24 @@ so a partition takes 1.0% and the top 2.0%. The top's share is larger because it
 straps carry the current of all five partitions from the SoC's grid.
 
 Each partition has M1 and M2 rails and straps on M5 and M6 at a 5.4 um pitch. Macro
-grids join each SRAM's M4 rails to the M5 straps. The top straps M7 over the whole die
-at 10.8 um, with vias down to the partitions' M6 straps and to its M5 and M6 straps
-in the channels. These M7 straps are the block's supply pins. The SoC's grid must land
-on each M7 strap at intervals of 20 um or less, and the drop is computed with sources at
-those points. The SRAM power estimates are 1.6 mW per 256x64, 2.4 mW per 256x128 and 0.3 mW
-per 64x28, 7.0 mW a slice and 9.6 mW in the loop. Cell power comes from the workload
-run's activity.
+grids join each SRAM's M4 rails to M5 straps, four times as dense over the SRAMs as
+elsewhere. The top straps M7 over the whole die at 10.8 um, with vias down to the
+partitions' M6 straps and to the M1 and M2 rails in the channels. These M7 straps are
+the block's supply pins. The SoC's grid must land on each M7 strap at intervals of 20 um
+or less.
+
+The drop of each level is computed with sources where the grid above lands on it. The
+top is fed where east-west M8 straps of the SoC, one of each rail every 20 um, cross its
+M7 straps of that rail. A partition is fed where the top's M7 straps of a rail cross its
+own M6 straps of that rail, which is where the top's grid puts its vias.
+``scripts/power_sources.py`` writes these points from the routed layouts into
+``signoff/LEVEL.sources.toml``.
+
+The SRAM power estimates are 1.6 mW per 256x64, 2.4 mW per 256x128 and 0.3 mW per 64x28,
+7.0 mW a slice and 9.6 mW in the loop. The kit's SRAM views carry the same placeholder
+power for every size (1.345 pJ a clock edge, about 3 mW at 1.125 GHz, and 129 uW of
+leakage), so sign-off reads copies of those views without it, and each SRAM counts at
+its estimate alone. Cell power comes from the workload run's activity.
 
 Vt and routing layers
 ---------------------
@@ -625,36 +641,43 @@ Spare cells
 
 Each level carries spare clusters of NAND2, NOR2, XOR2, an inverter, a MUX2 and a scan
 flop. The kit has no MUX2, so the spare MUX2 is an AO22x1 with its own INVx1 for the
-select, placed together and counted as one MUX2. A cluster is seven cells and 0.83 um2.
-Inputs are tied, and the flops are on the clock tree so that an ECO leaves the
-tree alone.
+select, placed together and counted as one MUX2. The select inverter already drives the
+AO22's B1 input. A TIELOx1 in each cluster holds every other input low. A cluster is
+eight cells in one row, 3.6 um long, and 0.93 um2 without its tie cell. The flops are on
+the clock tree so that an ECO leaves the tree alone, and off the scan chains.
 
 Each cell must be within 20 um of a spare of each kind, and the spares must be at least
-2% of each level's cell area.
+2% of each level's cell area. The clusters are fixed before placement on a grid of
+points (``SPARE_GRID`` in each level's configuration), each at the free row space
+nearest its point.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 30 24
+   :widths: 16 30 18 18 18
 
    * - Level
-     - Clusters for 20 um
-     - Clusters for 2%
-     - Placed
+     - Grid
+     - Clusters
+     - Share of cell area
+     - Farthest spare
    * - ``afc_slice``
-     - 22 (28 um grid)
-     - 104
-     - 104, about 12 um apart
+     - 28 x 4 over the core, 12 um apart
+     - 112
+     - 2.12%
+     - 8.9 um
    * - ``afc_loop``
-     - 21 (28 um grid)
-     - 70
-     - 70, about 14 um apart
+     - 3 x 19 over the core, moved off the SRAMs into the spine
+     - 57
+     - 2.35%
+     - 14.0 um
    * - ``afc_top``
-     - 50 (38 um along the channels)
-     - 29
-     - 50
+     - along the south, west and east channels and the three gaps, 30 um apart
+     - 65
+     - 4.45%
+     - 16.0 um
 
-A square grid of 28 um keeps all points within 19.8 um of a node. In a channel of
-10 um or less a spacing of 38 um along the channel is enough.
+The shares and distances are those of the project's spare check on run route-7. The top
+needs more than 2% because its cells lie along 1.5 mm of channels.
 
 B stepping
 ----------

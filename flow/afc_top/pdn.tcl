@@ -12,7 +12,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# V6 cuts of the stacks at the default pitch break the via spacing rule, as between
+# M6 and M7 below
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 
 # Cuts between M6 and M7 at the default pitch break the via spacing rule,
 # so they are spread out.

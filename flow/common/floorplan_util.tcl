@@ -106,9 +106,12 @@ proc bus_range { name high low } {
 # Spread ports evenly along one die edge between two coordinates, in the
 # order given: west to east on south and north, south to north on west and east.
 proc place_edge_pins { edge from to ports } {
+  # Pins on the south and north edges stop 63 nm short of the M5 landing of the
+  # grid's vias at the first row's rail (0.513 um), which a 0.5 um pin broke
+  # the M5 end-to-end spacing of 40 nm to.
   if { $edge eq "south" || $edge eq "north" } {
     set layer M5
-    set size {0.024 0.5}
+    set size {0.024 0.45}
   } else {
     set layer M4
     set size {0.5 0.024}

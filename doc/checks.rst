@@ -195,3 +195,13 @@ checked here.
 Both were seen to fail on netlist copies with one flop's ``SE`` tied low, one ``SI``
 cut, two scan outputs swapped, and one reset term removed from a loop register. These
 cases are not kept as make targets.
+
+Enables of the B stepping
+-------------------------
+
+``enable_slack.tcl`` times the loop's final layout in functional mode at the slow
+corner, as the flat timing does, and reports the setup slack at the D pins of the
+difference enable (``diff_enable``) and the integrator update enable
+(``integ_enable``), the two registers whose inputs the B stepping rewires. Each must
+keep at least 300 ps (``make check-b-enables``). With the bar set to 900 ps
+(``ENABLE_SLACK_PS=900``) it fails, as it should.

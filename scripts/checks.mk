@@ -7,6 +7,7 @@
 #   make check-spares             spare clusters of each level
 #   make check-clock-slew         clock-pin slew at every mode and corner
 #   make flat-timing              setup and hold at every mode and corner, the top flat
+#   make check-b-enables          setup slack at the loop's enables that the B stepping rewires
 #   make check-scripts-selftest   each check on small layouts it must pass or refuse
 #
 # Inputs default to the flow's results and the sign-off runs' extraction, and each
@@ -127,6 +128,11 @@ TIMING_CHECKS = check-clock-slew flat-timing
 $(foreach check,$(TIMING_CHECKS),$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),\
   $(foreach corner,$(CHECK_CORNERS),$(eval $(call TIMING_RUN,$(check),$(level),$(mode),$(corner),$(timing_script_$(check))))))))
 
+# Setup slack at the loop's two enables that the B stepping rewires, slow corner
+$(eval $(call TIMING_RUN,check-b-enables,afc_loop,func,slow,enable_slack))
+.PHONY: check-b-enables
+check-b-enables: check-b-enables-afc_loop-func-slow
+
 define TIMING_GROUP
 .PHONY: $(1)-$(2)
 $(1): $(1)-$(2)
@@ -135,7 +141,8 @@ endef
 $(foreach check,$(TIMING_CHECKS),$(foreach level,$(CHECK_LEVELS),$(eval $(call TIMING_GROUP,$(check),$(level)))))
 
 # Every check, carrying on past a failure
-SIGNOFF_SCRIPT_CHECKS = check-slvt check-utilization check-channels check-spares check-clock-slew flat-timing
+SIGNOFF_SCRIPT_CHECKS = check-slvt check-utilization check-channels check-spares check-clock-slew flat-timing \
+  check-b-enables
 signoff-scripts:
 	@failed=""; \
 	for check in $(SIGNOFF_SCRIPT_CHECKS); do \

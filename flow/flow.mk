@@ -47,6 +47,8 @@ $(call results,$(1))/$(2).v: $(call results,$(1))/$(2).odb
 	  RUN_LOG_NAME_STEM=$(2)_netlist NETLIST_STAGE=$(2)
 endef
 
+DOC_IMAGE_WIDTH_afc_loop = 450
+
 define LEVEL_RULES
 
 # Synthesis output, staged where the flow expects it; a new netlist or a
@@ -58,7 +60,7 @@ $(call results,$(1))/1_2_yosys.v: $(SYNTH_DIR)/$(1)/$(1).v $(SYNTH_DIR)/$(1)/$(1
 	cp $(SYNTH_DIR)/$(1)/$(1).v $$@
 	cp $(SYNTH_DIR)/$(1)/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-gp $(1)-def $(1)-netlist $(1)-report $(1)-image $(1)-final-image $(1)-clean
+.PHONY: $(1)-floorplan $(1)-place $(1)-gp $(1)-def $(1)-netlist $(1)-report $(1)-image $(1)-final-image $(1)-doc-image $(1)-clean
 $(1)-floorplan: $(call results,$(1))/1_2_yosys.v
 	$(call orfs,$(1)) floorplan
 
@@ -95,6 +97,13 @@ $(call reports,$(1))/6_final.png: $(call results,$(1))/6_final.def
 	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run OPENROAD_EXE=$(IMAGE_EXE) \
 	  RUN_SCRIPT=$(FLOW_DIR)/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_image \
 	  IMAGE_DEF=$$< IMAGE_FILE=$$@
+
+# The picture of the routed layout in the documents, 1,200 pixels wide (the
+# loop, which stands upright, 450)
+$(1)-doc-image: $(call results,$(1))/6_final.def
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run OPENROAD_EXE=$(IMAGE_EXE) \
+	  RUN_SCRIPT=$(FLOW_DIR)/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_doc_image \
+	  IMAGE_DEF=$$< IMAGE_FILE=$(PROJECT_ROOT)/doc/images/$(1)_routed.png IMAGE_WIDTH=$(or $(DOC_IMAGE_WIDTH_$(1)),1200)
 
 $(1)-clean:
 	rm -rf $(FLOW_BUILD)/$(1)

@@ -805,9 +805,11 @@ module afc_loop (
   // A slot end that issues straight from the input register must leave the output register
   // 11 edges later, 12 after its pilot was on the port. With the top's register and the
   // slice's two edges to its frequency SRAM that makes 15 of the 17 allowed.
+  // Gate-level runs start from random states, so the check waits until the reset has
+  // reached every register.
   let slot_end_issued = in_accept && in_data[PILOT_LAST_BIT] && fifo_empty && issue;
 
-  update_latency_a : assert property (@(posedge core_clk) disable iff (!reset_n)
+  update_latency_a : assert property (@(posedge core_clk) disable iff (!reset_n || $realtime < 20ns)
       $past(slot_end_issued, 11)
       |-> frq_valid && !frq_restart && frq_user == $past(in_data[USER_LSB +: 8], 11))
     begin

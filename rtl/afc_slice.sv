@@ -371,7 +371,9 @@ module afc_slice #(
   // update latency
   // An update at the port must be at the frequency SRAM's pins in the next cycle, so it is
   // written at the second edge.
-  update_latency_a : assert property (@(posedge core_clk) disable iff (reset)
+  // Gate-level runs start from random states, so the check waits until the reset has
+  // reached every register.
+  update_latency_a : assert property (@(posedge core_clk) disable iff (reset || $realtime < 20ns)
       $past(frq_valid)
       |-> u_freq.ce
           && u_freq.we

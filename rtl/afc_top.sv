@@ -345,7 +345,9 @@ module afc_top (
 
   // Update latency
   // The top must add exactly one register between the loop and the owning slice.
-  update_latency_a : assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  // Gate-level runs start from random states, so the check waits until the reset has
+  // reached every register.
+  update_latency_a : assert property (@(posedge core_clk) disable iff (!core_reset_n || $realtime < 20ns)
       $past(loop_frq_valid)
       |-> frq_valid == SLICES'(1 << $past(loop_frq_user[1:0]))
           && frq_user == $past(loop_frq_user[7:2])

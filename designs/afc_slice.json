@@ -54,7 +54,8 @@
       "+test=ring_reset",
       "+test=both_resets",
       "+test=overrun",
-      "+test=registers"
+      "+test=registers",
+      "+test=arithmetic"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,13 @@ module afc_tb;
   localparam int UPDATE_MIN = 16;
   localparam int UPDATE_MAX = 200;
 
+  // Core cycles from a request's header on ring_in to the edge where the loop takes a restart
+  // (95 or 96 in simulation) and to the edge where a slice takes a register write, and from a
+  // pilot driven on the port to its issue.
+  localparam int RESTART_TAKEN = 95;
+  localparam int CONFIG_TAKEN = 95;
+  localparam int PILOT_TO_ISSUE = 2;
+
   // ports
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -305,21 +312,26 @@ module afc_tb;
   // ------------------------------------------------------------------
 
   // Drives one pilot and keeps the port for gap cycles; a gap of 1 leaves valid high for the next call.
+  // The port is written at the falling edge before the rising edge that takes it, as for sample words,
+  // because Verilator runs these writes as blocking ones and a write at the rising edge races the flops.
   task automatic pilot(int user, int path, int antenna, bit last, bit new_path, int si, int sq, int gap = 3);
-    @(posedge core_clk);
+    @(negedge core_clk);
     pilot_valid <= 1'b1;
     pilot_data <= {user[7:0], path[2:0], antenna[0], last, new_path, si[15:0], sq[15:0]};
+    @(posedge core_clk);
     loop_pilot(user, path, antenna, last, si, sq);
     for (int g = 1; g < gap; g++) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       pilot_valid <= 1'b0;
       pilot_data <= {$urandom, $urandom};
+      @(posedge core_clk);
     end
   endtask
 
   task automatic pilot_idle();
-    @(posedge core_clk);
+    @(negedge core_clk);
     pilot_valid <= 1'b0;
+    @(posedge core_clk);
   endtask
 
   function automatic int random_symbol();
@@ -564,9 +576,14 @@ module afc_tb;
 
   // restart, delays, then the context; delays is {D5, ..., D0}
   task automatic user_start(int user, logic [27:0] word, logic [5:0] mask, logic [59:0] delays);
+    user_restart(user, word);
+    user_activate(user, mask, delays);
+  endtask
+
+  // delays, then the context, of a user that has been restarted
+  task automatic user_activate(int user, logic [5:0] mask, logic [59:0] delays);
     user_state state;
     state = users_state[user];
-    user_restart(user, word);
     for (int p = 0; p < 6; p++) begin
       if (!mask[p])
         delays[10 * p +: 10] = delay_value[user][p];
@@ -1106,6 +1123,8 @@ module afc_tb;
   // ------------------------------------------------------------------
 
   bit pilots_run = 1'b0;
+  bit pairs_run = 1'b0;
+  int racing = 0;
   int traffic_users [$];
 
   // slots of random symbols for traffic_users in turn, until pilots_run clears
@@ -1117,6 +1136,18 @@ module afc_tb;
       user = traffic_users[n % traffic_users.size()];
       for (int k = 0; k < 12 && pilots_run; k++)
         pilot(user, k / 2, k % 2, k == 11, 1'b0, random_symbol(), random_symbol(), gap);
+      n++;
+    end
+    pilot_idle();
+  endtask
+
+  // single-pilot slots of traffic_users in turn, until pilots_run clears
+  task automatic slot_end_traffic(int gap);
+    int n;
+    n = 0;
+    while (pilots_run && traffic_users.size() > 0) begin
+      pilot(traffic_users[n % traffic_users.size()], $urandom_range(5), $urandom_range(1), 1'b1, 1'b0, random_symbol(),
+            random_symbol(), gap);
       n++;
     end
     pilot_idle();
@@ -1147,6 +1178,31 @@ module afc_tb;
       if (users_state[u].on)
         expect_current_word(u);
   endtask
+
+  // Every pass of words first .. last - 1 served each active user of its lane once. Needs
+  // count_passes over the whole window, and no pass may be skipped in it.
+  function automatic void expect_full_passes(int first, int last);
+    int expected [16];
+    int short_passes;
+    int k;
+    for (k = 0; k < 16; k++)
+      expected[k] = 0;
+    for (int u = 0; u < ALL_USERS; u++)
+      if (users_state[u].on && users_state[u].mask != 6'd0)
+        expected[4 * ((u >> 2) % 4) + u % 4]++;
+    short_passes = 0;
+    for (k = 0; k < 16; k++)
+      for (int w = first; w < last; w++)
+        if (pass_groups[longint'(k) * 1000000 + w] != expected[k]) begin
+          if (short_passes < 4)
+            $display("  lane output %0d pass %0d: %0d chip groups, expected %0d", k, w,
+                     pass_groups[longint'(k) * 1000000 + w], expected[k]);
+          short_passes++;
+        end
+    if (short_passes > 0)
+      fail($sformatf("%0d lane passes of words %0d to %0d did not serve every active user once", short_passes,
+                     first, last - 1));
+  endfunction
 
   task automatic read_overrun(output int value [4]);
     logic [31:0] data;
@@ -1217,7 +1273,7 @@ module afc_tb;
     longint start_chips;
     longint rate;
     int occupancy;
-    int short_passes;
+    longint sent_cycle;
 
     bench_start();
     prefill(256, 4.0);
@@ -1266,15 +1322,18 @@ module afc_tb;
     pilots_run = 1'b0;
     wait_cycles(700);
     wait_quiet(400);
+
+    // Pairs of words three cycles apart. The second word waits for the first pass, and its own
+    // pass must then run in full with nothing counted as skipped.
+    for (int n = 0; n < 2; n++) begin
+      send_word(sent_cycle);
+      wait_cycles(2);
+      send_word(sent_cycle);
+      wait_cycles(2 * 24 * LANE_USERS + 60);
+    end
     strict_passes = 1'b0;
 
-    short_passes = 0;
-    for (int k = 0; k < 16; k++)
-      for (int w = window_first; w < window_first + 21; w++)
-        if (pass_groups[longint'(k) * 1000000 + w] != LANE_USERS)
-          short_passes++;
-    if (short_passes > 0)
-      fail($sformatf("%0d lane passes did not serve all %0d users", short_passes, LANE_USERS));
+    expect_full_passes(window_first, history.size());
     expect_words(0, ALL_USERS);
     read_overrun(overrun_after);
     for (int s = 0; s < 4; s++)
@@ -1306,30 +1365,35 @@ module afc_tb;
     set_ctrl({5'd0, 3'd5, 3'd3});
     user_start(user, carrier, 6'b000011, random_delays(40));
     start_samples(20.0);
+    // The ring is free meanwhile, and walks the delays of slice 2 for as many contexts as the
+    // slots leave time for.
     theta = 0.0;
-    for (int slot = 0; slot < 64; slot++) begin
-      if (slot < 16)
-        offset = 2000.0 * slot;
-      else if (slot < 32)
-        offset = 30000.0;
-      else if (slot < 40)
-        offset = 30000.0 - 7500.0 * (slot - 31);
-      else
-        offset = -30000.0;
-      true_word = int'($signed(carrier)) + int'(offset);
-      residual = true_word - int'($signed(loop_word[user]));
-      error_log.push_back(residual);
-      step = 2.0 * PI * 256.0 * real'(residual) / 268435456.0;
-      for (int k = 0; k < 8; k++) begin
-        theta = theta + step;
-        for (int pa = 0; pa < 4; pa++) begin
-          si = int'(8000.0 * $cos(theta + 0.7 * pa));
-          sq = int'(8000.0 * $sin(theta + 0.7 * pa));
-          pilot(user, pa / 2, pa % 2, k == 7 && pa == 3, 1'b0, si, sq);
+    fork
+      delay_walk(2, 3, 7);
+      for (int slot = 0; slot < 64; slot++) begin
+        if (slot < 16)
+          offset = 2000.0 * slot;
+        else if (slot < 32)
+          offset = 30000.0;
+        else if (slot < 40)
+          offset = 30000.0 - 7500.0 * (slot - 31);
+        else
+          offset = -30000.0;
+        true_word = int'($signed(carrier)) + int'(offset);
+        residual = true_word - int'($signed(loop_word[user]));
+        error_log.push_back(residual);
+        step = 2.0 * PI * 256.0 * real'(residual) / 268435456.0;
+        for (int k = 0; k < 8; k++) begin
+          theta = theta + step;
+          for (int pa = 0; pa < 4; pa++) begin
+            si = int'(8000.0 * $cos(theta + 0.7 * pa));
+            sq = int'(8000.0 * $sin(theta + 0.7 * pa));
+            pilot(user, pa / 2, pa % 2, k == 7 && pa == 3, 1'b0, si, sq);
+          end
         end
+        wait_cycles(110);
       end
-      wait_cycles(110);
-    end
+    join
     wait_cycles(250);
     $display("residual word after slots 15, 31, 39, 63: %0d %0d %0d %0d", error_log[15], error_log[31],
              error_log[39], error_log[63]);
@@ -1503,11 +1567,29 @@ module afc_tb;
     pilot_idle();
   endtask
 
+  // Five single-pilot slots of a user, 15 cycles apart, the last one issued lead cycles before
+  // the loop takes the restart that the FREQ request now on the ring asks for.
+  task automatic racing_slot_ends(int user, int lead, output int sent);
+    longint last;
+    sent = 0;
+    while (freq_header_cycle < 0)
+      @(posedge core_clk);
+    last = freq_header_cycle + RESTART_TAKEN - PILOT_TO_ISSUE - lead;
+    for (int n = 4; n >= 0; n--) begin
+      while (cycle < last - 15 * n)
+        @(posedge core_clk);
+      pilot(user, 0, 0, 1'b1, 1'b0, random_symbol(), random_symbol(), 1);
+      pilot_idle();
+      sent++;
+    end
+  endtask
+
   task automatic test_restart();
     int reused;
     int others [3];
     int sent;
     int offsets [4];
+    logic [59:0] delays;
 
     bench_start();
     prefill(64, 4.0);
@@ -1548,6 +1630,58 @@ module afc_tb;
       expect_current_word(reused);
     end
     check_counters("restart");
+    for (int p = 0; p < 6; p++)
+      delays[10 * p +: 10] = delay_value[reused][p];
+
+    // Restarts racing the reused user's own slot ends, the last one issued from one cycle after
+    // to three cycles before the loop takes the request. One issued before is still in the
+    // pipeline when the restart waits for the user to drain, and its update and write-back must
+    // come before the restart's. One issued after must be discarded.
+    for (int round = 0; round < 5; round++) begin
+      user_stop(reused);
+      freq_header_cycle = -1;
+      fork
+        begin
+          racing_slot_ends(reused, round - 1, sent);
+          discard_max = discard_max + sent;
+        end
+        user_restart(reused, random_word());
+      join
+      user_activate(reused, users_state[reused].mask, delays);
+      pilot_slot(reused);
+      wait_cycles(340);
+      expect_current_word(reused);
+    end
+
+    // Restarts amid the other users' pilots. In even rounds they come every third cycle, so that
+    // their symbol writes and state reads take two cycles in three. In odd rounds each is a slot
+    // end, every fourth cycle, so that the restart's update may find the output register taken.
+    traffic_users.delete();
+    for (int n = 0; n < 3; n++)
+      traffic_users.push_back(others[n]);
+    for (int round = 0; round < 4; round++) begin
+      user_stop(reused);
+      pilots_run = 1'b1;
+      fork
+        if (round % 2 == 0)
+          pilot_traffic(3);
+        else
+          slot_end_traffic(4);
+      join_none
+      wait_cycles(20 + 7 * round);
+      user_restart(reused, random_word());
+      pilots_run = 1'b0;
+      wait_cycles(10);
+      user_activate(reused, users_state[reused].mask, delays);
+      pilot_slot(reused);
+      for (int n = 0; n < 3; n++)
+        pilot_slot(others[n]);
+      wait_cycles(340);
+      expect_current_word(reused);
+      for (int n = 0; n < 3; n++)
+        expect_current_word(others[n]);
+    end
+    check_counters("restart races");
 
     // reconfiguration after a core reset
     core_reset(CORE_RESET_MIN);
@@ -1573,34 +1707,113 @@ module afc_tb;
   // rollover: frequency steps at slot boundaries, and the self roll
   // ------------------------------------------------------------------
 
+  // The fetch that reaches 4096 chips queues a self roll of the base, at the start of the
+  // user's pass ROLL_PASS after its restart. A slot end whose update reaches the slice a few
+  // cycles from that fetch, shifted by lead, queues a second roll of the same user, which must
+  // wait for the first one's base write. The user must be alone in its lane, with a word every
+  // 12 cycles and no update since its restart.
+  localparam int ROLL_PASS = 2047;
+  localparam int FETCH_AFTER_WORD = 6;
+  localparam int UPDATE_AFTER_PILOT = 15;
+
+  task automatic update_at_roll(int user, int lead);
+    user_state state;
+    int lane;
+    int seen;
+    longint due;
+    state = users_state[user];
+    lane = 4 * ((user >> 2) % 4) + user % 4;
+    while (state.groups < ROLL_PASS - 8 && !state.broken)
+      @(posedge core_clk);
+    if (state.broken)
+      return;
+    seen = state.groups;
+    due = history_cycle[lane_last_word[lane]] + 12 * (ROLL_PASS - seen) + FETCH_AFTER_WORD - UPDATE_AFTER_PILOT + lead;
+    while (cycle < due - 1)
+      @(posedge core_clk);
+    pilot(user, 0, 0, 1'b1, 1'b0, random_symbol(), random_symbol(), 1);
+    pilot_idle();
+  endtask
+
+  // Writes the delay of one path of the first contexts of each lane of a slice, then reads them
+  // all back. The value of each register is its lane, context and path inverted, so that values
+  // are distinct and most bits are set. These users of the slice must be inactive.
+  task automatic delay_walk(int slice, int shift, int contexts);
+    int user;
+    int path;
+    logic [9:0] value;
+    for (int lane = 0; lane < 4; lane++)
+      for (int ctx = 0; ctx < contexts; ctx++) begin
+        user = global_user(slice, lane, ctx);
+        path = (ctx + shift) % 6;
+        value = ~{2'(lane), 4'(ctx), 3'(path), 1'b0};
+        reg_write(user_address(user, path + 1), {22'd0, value});
+        delay_value[user][path] = value;
+      end
+    for (int lane = 0; lane < 4; lane++)
+      for (int ctx = 0; ctx < contexts; ctx++) begin
+        user = global_user(slice, lane, ctx);
+        path = (ctx + shift) % 6;
+        reg_expect(user_address(user, path + 1), {22'd0, delay_value[user][path]},
+                   $sformatf("DELAY of path %0d, lane %0d, context %0d", path, lane, ctx));
+      end
+  endtask
+
   task automatic test_rollover();
     int stepped;
     int other;
     int lane;
     int target;
     longint passes;
+    int rolled [$];
 
     bench_start();
     stepped = global_user(3, 1, 0);
-    other = global_user(0, 2, 0);
+    other = global_user(1, 2, 0);
     lane = 4 * 1 + 3;
-    set_ctrl({5'd0, 3'd7, 3'd7});
+    // At ki = 3 a saturated error carries through the integrator's bit 3 into the word, and the
+    // 4096 chips below resolve the word to its last bit.
+    set_ctrl({5'd0, 3'd3, 3'd7});
     user_start(stepped, random_word(), 6'b001000, {10'd0, 10'd0, 10'd5, 10'd0, 10'd0, 10'd0});
     user_start(other, random_word(), 6'b010000, random_delays(30));
     start_samples(12.0);
-    for (int n = 0; n < 12; n++) begin
-      wait_cycles($urandom_range(100, 30));
-      step_pilots(stepped, n % 2 == 1);
-      pilot_idle();
-    end
+
+    // Steps, while the users that will race their self roll start one after another. Each is
+    // alone in its lane.
+    for (int n = 0; n < 7; n++)
+      rolled.push_back(n < 4 ? global_user(2, n, 0) : global_user(1, n == 6 ? 3 : n - 4, 0));
+    fork
+      for (int n = 0; n < 12; n++) begin
+        wait_cycles($urandom_range(100, 30));
+        step_pilots(stepped, n % 2 == 1);
+        pilot_idle();
+      end
+      foreach (rolled[n])
+        user_start(rolled[n], random_word(), 6'(1 << (n % 6)), random_delays(30));
+    join
     wait_cycles(250);
     expect_current_word(stepped);
 
     // More than 4096 chips with no update: the self roll at 4096 must keep the phase. One roll
-    // is enough, since a second one starts from the same state as the first.
+    // is enough, since a second one starts from the same state as the first. Meanwhile the
+    // other users race their self roll with an update, and the ring walks the delays of slice 0.
     passes = lane_passes[lane];
     target = history.size() + 2100;
-    wait_words(target);
+    racing = rolled.size();
+    foreach (rolled[n])
+      fork
+        automatic int k = n;
+        begin
+          update_at_roll(rolled[k], k + 3);
+          racing--;
+        end
+      join_none
+    fork
+      wait_words(target);
+      delay_walk(0, 0, LANE_USERS);
+    join
+    while (racing > 0)
+      @(posedge core_clk);
     $display("%0d passes of the stepped user's lane without an update", lane_passes[lane] - passes);
     if (lane_passes[lane] - passes < 2080)
       fail("the stepped user was not served in every pass");
@@ -1608,6 +1821,7 @@ module afc_tb;
     pilot_idle();
     wait_cycles(250);
     expect_current_word(stepped);
+    expect_words(0, ALL_USERS);
     wait_quiet(150);
     check_counters("rollover");
   endtask
@@ -1618,8 +1832,9 @@ module afc_tb;
 
   task automatic test_fewpaths();
     int user;
-
     int users [$];
+    int window_first;
+    longint sent_cycle;
 
     // The fetches of one slice's four lanes contend for its SRAM pair with updates and rolls, so
     // two full slices with three single-path contexts a lane show the hazard as well as all four.
@@ -1631,7 +1846,19 @@ module afc_tb;
           users.push_back(global_user(slice, lane, ctx));
           user_start(users[users.size() - 1], random_word(), 6'(1 << $urandom_range(5)), random_delays(200));
         end
-    start_samples(40.0);
+    // Words come in pairs three cycles apart. The second one waits, and when the pass before it
+    // ends, the lane is still fetching the first user of the next pass.
+    count_passes = 1'b1;
+    window_first = history.size();
+    pairs_run = 1'b1;
+    fork
+      while (pairs_run) begin
+        send_word(sent_cycle);
+        wait_cycles(2);
+        send_word(sent_cycle);
+        wait_cycles(117);
+      end
+    join_none
     for (int n = 0; n < 500; n++) begin
       user = users[$urandom_range(users.size() - 1)];
       pilot(user, $urandom_range(5), $urandom_range(1), 1'b1, 1'b0, random_symbol(), random_symbol(), 4);
@@ -1639,7 +1866,11 @@ module afc_tb;
     pilot_idle();
     wait_cycles(320);
     expect_words(0, 64);
+    pairs_run = 1'b0;
     wait_quiet(200);
+
+    // A fetch refused for the memory pair waits, so no user drops out of a pass.
+    expect_full_passes(window_first, history.size());
     check_counters("fewpaths");
   endtask
 
@@ -1726,6 +1957,17 @@ module afc_tb;
     expect_words(0, ALL_USERS);
     wait_quiet(200);
     check_counters("core reset traffic");
+
+    // In test mode both reset ports bypass their synchronizers.
+    set_ctrl(11'($urandom) | 11'd1);
+    test_mode = 1'b1;
+    fork
+      ring_reset(RING_RESET_MIN);
+      core_reset(CORE_RESET_MIN);
+    join
+    reg_expect(global_address(0), {21'd0, CTRL_RESET}, "CTRL after a core reset in test mode");
+    reg_expect(global_address(8), afc_pkg::BLOCK_ID, "ID after both resets in test mode");
+    test_mode = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
@@ -2017,6 +2259,112 @@ module afc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // arithmetic: loop sums and products at their edges, checked through the word
+  // ------------------------------------------------------------------
+
+  // one slot of the given symbols for a user, on slots k = {path, antenna}, the last closing it
+  task automatic symbol_slot(int user, int slots [$], int si [$], int sq [$]);
+    foreach (slots[n])
+      pilot(user, slots[n] / 2, slots[n] % 2, n == slots.size() - 1, 1'b0, si[n], sq[n]);
+    pilot_idle();
+  endtask
+
+  task automatic test_arithmetic();
+    int high;
+    int low;
+    int odd;
+    int slots [$];
+    int si [$];
+    int sq [$];
+    ring_packet request;
+    longint sent_cycle;
+
+    bench_start();
+    prefill(64, 4.0);
+    high = global_user(0, 1, 2);
+    low = global_user(1, 2, 3);
+    odd = global_user(2, 3, 4);
+    set_ctrl({5'd0, 3'd3, 3'd3});
+    user_start(high, random_word(), 6'b000001, 60'd0);
+    user_start(low, random_word(), 6'b000010, 60'd0);
+    user_start(odd, random_word(), 6'b000100, 60'd0);
+    start_samples(12.0);
+
+    // Power with one high bit alone. Sixteen symbols of one full-scale component give
+    // P = 16 * 2^22 = 2^26, and the last four turn by a quarter, so that S = 2^24 and the
+    // error is 8192. A zero test that missed bit 26 would leave the word alone.
+    for (int n = 0; n < 16; n++) begin
+      slots.push_back(n % 12);
+      si.push_back(n < 12 ? -32768 : 0);
+      sq.push_back(n < 12 ? 0 : -32768);
+    end
+    symbol_slot(high, slots, si, sq);
+    $display("slot of power 2^26: word %07x", loop_word[high]);
+
+    // Power of a few LSBs. The first slot leaves (255, 0) as the previous symbol of path 1, and
+    // the second gives P = 1 and S = (2 * 255) >>> 8 = 1. An even Qc and a full low byte of Ip
+    // put the product's rounding on its last bit, and P = 1 makes the error 2^15 times S.
+    slots = '{2};
+    si = '{255};
+    sq = '{0};
+    symbol_slot(low, slots, si, sq);
+    slots = '{4, 2};
+    si = '{16, 0};
+    sq = '{0, 2};
+    symbol_slot(low, slots, si, sq);
+    $display("slot of power 1: word %07x", loop_word[low]);
+
+    // small random symbols with odd and even low bits, at the largest gains
+    wait_cycles(200);
+    set_ctrl({5'd0, 3'd7, 3'd7});
+    for (int slot = 0; slot < 6; slot++) begin
+      slots.delete();
+      si.delete();
+      sq.delete();
+      for (int n = 0; n < 12; n++) begin
+        slots.push_back(n);
+        si.push_back($urandom_range(200) - 100);
+        sq.push_back($urandom_range(200) - 100);
+      end
+      symbol_slot(odd, slots, si, sq);
+      wait_cycles(60);
+    end
+    wait_cycles(400);
+    expect_words(0, ALL_USERS);
+
+    // A user stopped while its lane waits to fetch it. Slot ends of idle users of the same
+    // slice every third cycle keep its memory pair busy with updates and rolls, so the fetch
+    // that a word starts waits, and the context write lands during the wait.
+    stop_samples();
+    traffic_users.delete();
+    for (int n = 0; n < 8; n++)
+      traffic_users.push_back(global_user(0, n % 4, 8 + n / 4));
+    pilots_run = 1'b1;
+    fork
+      slot_end_traffic(3);
+    join_none
+    request = ring_queue(1'b0, user_address(high, 0), {25'd0, ctx_value[high][6:1], 1'b0});
+    wait_sent(request);
+    while (cycle < request.tx_cycle + CONFIG_TAKEN - 12)
+      @(posedge core_clk);
+    send_word(sent_cycle);
+    ring_wait(request);
+    if (!request.done || request.rx_header[27:26] != 2'd1)
+      fail("context write during a waiting fetch did not complete");
+    ctx_value[high][0] = 1'b0;
+    users_state[high].on = 0;
+    users_state[high].off_after = cycle + 1500;
+    pilots_run = 1'b0;
+    wait_cycles(10);
+    start_samples(12.0);
+    user_activate(high, 6'b000001, 60'd0);
+    wait_cycles(400);
+    expect_words(0, ALL_USERS);
+    wait_quiet(200);
+    check_counters("arithmetic");
+  endtask
+
+  // ------------------------------------------------------------------
   // registers: the ring map, forwarding and refusals
   // ------------------------------------------------------------------
 
@@ -2153,6 +2501,7 @@ module afc_tb;
       "both_resets": test_both_resets();
       "overrun": test_overrun();
       "registers": test_registers();
+      "arithmetic": test_arithmetic();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     foreach (ring_pending[tag])

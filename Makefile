@@ -16,7 +16,7 @@ include $(PROJECT_ROOT)/scripts/checks.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff
 LEVELS = afc_slice afc_loop afc_top
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?= 8
 
 .PHONY: help ci model-test bench early place images check-floorplan signoff

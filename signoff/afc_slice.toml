@@ -75,3 +75,9 @@ reason = "slice registers are at most 10 bits wide, so the upper read data bits 
 what = "unread_input"
 names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
 reason = "slice registers are at most 10 bits wide, so the upper write data bits are never stored"
+
+# Coverage
+[[coverage.exclude]]
+module = "afc_lane"
+text = ["else if (cfg_reg == 3'd7)"]
+reason = "the top sends a slice only registers 0 to 6 of a user, because register 7 is the loop's FREQ and reads 0 at the top, so no lane is asked for it"

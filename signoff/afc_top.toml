@@ -133,3 +133,9 @@ names = ["chip_data[26]", "chip_data[27]", "chip_data[28]", "chip_data[29]", "ch
   "chip_data[471]", "chip_data[502]", "chip_data[503]", "chip_data[504]", "chip_data[505]",
   "chip_data[536]", "chip_data[537]", "chip_data[538]", "chip_data[539]"]
 reason = "the lane and slice bits of each chip's user field are fixed by the output's position"
+
+# Coverage
+[[coverage.exclude]]
+module = "afc_lane"
+text = ["else if (cfg_reg == 3'd7)"]
+reason = "the top sends a slice only registers 0 to 6 of a user, because register 7 is the loop's FREQ and reads 0 at the top, so no lane is asked for it"

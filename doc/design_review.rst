@@ -32,8 +32,8 @@ R10 come from the first review and S1 to S5 from the second.
        new-path input register kept beside it. B changes only the enable's input, and
        the sums clear at a slot end regardless.
      - The B stepping's ECO, with its bench case, equivalence proof and spare count. It
-       does not exist yet. In A, the 300 ps slack at the enables in the signoff slack
-       of afc_loop at the slow corner.
+       does not exist yet. In A, the project's check of setup slack at the two enables
+       (``make check-b-enables``, at least 300 ps at the slow corner).
    * - R3
      - After core reset, or when a context is reused, the loop's integrator, sums and
        previous symbols are whatever the SRAMs hold, and the first slot end sends a word
@@ -90,7 +90,9 @@ R10 come from the first review and S1 to S5 from the second.
      - medium
      - The pilot port feeds the loop directly and is registered once, inside it, for 15
        edges of the 17 allowed.
-     - latency assertion on each update in all bench runs, measured in test=pilots
+     - latency assertions in the RTL on each uncontended update in every bench run: 12
+       edges in the loop, 1 at the top and 2 in the slice, 15 in all, printed by each
+       pass
    * - S1
      - A reused context is restarted while the old user's pilots are still in the loop.
        A pilot's state write at edge 6 restores the old sums and integrator after the

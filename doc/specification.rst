@@ -737,4 +737,30 @@ channel and a fixed update delay of 256 chips.
 Status
 ------
 
-RTL freeze has not been declared yet. The outline joins the locked limits at freeze.
+The RTL is frozen at commit 07b112f. Its last change was the latency assertions of the
+design review's R10, which add no logic (the synthesized netlists stayed the same byte
+for byte). A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in the runs table.
+
+The frozen netlists and the utilization targets give these outlines, which each
+level's sign-off configuration now holds as a goal on ``die_area_um2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Die (um)
+     - Utilization, routed (run signoff-1)
+   * - ``afc_slice``
+     - 335.016 x 46.170
+     - 336.096 x 47.250
+     - 51.8% (target 52%)
+   * - ``afc_loop``
+     - 74.034 x 199.800
+     - 75.114 x 200.880
+     - 53.5% (target 54%)
+   * - ``afc_top``
+     - 431.136 x 211.140
+     - 432.216 x 212.220
+     - channels of 9.984 um at most (target 10 um)

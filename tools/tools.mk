@@ -12,6 +12,7 @@ EQUIV_EXE ?= eqcheck
 SIM_EXE ?= poppy
 PNR_EXE ?= $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 THREADS ?= 4
 export THREADS
 

@@ -5,8 +5,8 @@ One row for each run that decided something. Setup slack is at the slow corner
 (SS, 0.63 V, 100 C), with ideal clocks up to placement and propagated clocks after
 the tree; hold is at the fast corner. Cells are logic cells without taps (after the
 tree they include clock and hold buffers); area is standard-cell area without
-SRAMs. Routed figures are the flow's own; the whole sign-off runs are in
-``route-4.rst``.
+SRAMs. Routed figures up to route-4 are the flow's own; later ones are sign-off's. Where
+a row covers three levels, its figures are given as slice / loop / top.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +165,62 @@ SRAMs. Routed figures are the flow's own; the whole sign-off runs are in
      - 0
      - 28,918
      - 4,828
+   * - route-7
+     - f38d0e6
+     - every level, with spares
+     - GDS, sign-off of selected checks
+     - +78.1 / +53.4 / +90.6
+     - 0
+     - +10.3 / +11.2 / +5.9
+     - none
+     - 0
+     - 29,962 / 14,128 / 10,117 (with taps)
+     - 4,940 / 2,262 / 1,328
+   * - signoff-1
+     - 88ba995
+     - afc_slice
+     - whole sign-off, every check passes
+     - +93.5
+     - 0
+     - +11.1
+     - none
+     - 0
+     - 30,015 (with taps)
+     - 4,957
+   * - signoff-1
+     - 88ba995
+     - afc_loop
+     - whole sign-off, SIGNOFF PASS
+     - +40.3
+     - 0
+     - +12.2
+     - none
+     - 0
+     - 14,024 (with taps)
+     - 2,245
+   * - signoff-1
+     - 88ba995
+     - afc_top
+     - whole sign-off
+     - +117.1 ps
+     - 0
+     - +11.3 ps
+     - none
+     - 0
+     - 10,179
+     - 1,330
+   * - flat-1
+     - 88ba995
+     - afc_top flat with partitions
+     - project's flat timing, 2 modes x 3 corners
+     - +39.8
+     - 0
+     - -1.5 (loop, fast)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records: ``sizing.rst`` (synth-1, sizing-48 and the choice of USERS),
-``place-1.rst``, ``place-2.rst`` and ``route-4.rst``.
+``place-1.rst``, ``place-2.rst``, ``route-4.rst``, ``route-7.rst`` and ``signoff-1.rst``
+(with flat-1 and the scan and reset runs).

@@ -25,3 +25,17 @@ afc_slice,setup_slack_ns,0.093495
 afc_slice,synth_cells,22517
 afc_slice,timed_endpoints,28506
 afc_slice,wire_length_um,218974
+afc_top,bench_chips_per_kcycle,15889
+afc_top,cell_area_um2,1329.61
+afc_top,core_area_um2,91030.1
+afc_top,die_area_um2,91724.9
+afc_top,excepted_endpoints,328
+afc_top,exceptions,16
+afc_top,hold_slack_ns,0.011289
+afc_top,max_delays_ns,0.8888
+afc_top,period_ns,0.8888
+afc_top,power_mw,86.7363
+afc_top,setup_slack_ns,0.117119
+afc_top,synth_cells,3280
+afc_top,timed_endpoints,8170
+afc_top,wire_length_um,178858

@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 # SRAM power estimate for the drop analysis
 [power]
 macro_mw.fakeram_256x128 = 2.4
+
+# Outline at RTL freeze: 75.114 x 200.88 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15089

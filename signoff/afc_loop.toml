@@ -77,7 +77,3 @@ what = "unread_input"
 names = ["cfg_squelch"]
 reason = "the squelch threshold is wired to the loop for the B stepping and left unread in A"
 
-# Outline, held from RTL freeze (commit 07b112f): a die of 75.114 x 200.88 um
-[[goal]]
-figure = "die_area_um2"
-max = 15089

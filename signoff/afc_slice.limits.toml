@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 1.6
 macro_mw.fakeram7_64x28 = 0.3
+
+# Outline at RTL freeze: 336.096 x 47.25 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15881

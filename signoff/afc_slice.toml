@@ -82,7 +82,3 @@ module = "afc_lane"
 text = ["else if (cfg_reg == 3'd7)"]
 reason = "the top sends a slice only registers 0 to 6 of a user, because register 7 is the loop's FREQ and reads 0 at the top, so no lane is asked for it"
 
-# Outline, held from RTL freeze (commit 07b112f): a die of 336.096 x 47.25 um
-[[goal]]
-figure = "die_area_um2"
-max = 15881

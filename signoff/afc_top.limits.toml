@@ -65,3 +65,8 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_chips_per_kcycle"
 min = 15800
+
+# Outline at RTL freeze: 432.216 x 212.22 um, about 2:1, channels at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 91725

@@ -114,9 +114,15 @@ $(foreach level,$(LEVELS),$(foreach stage,3_1_place_gp_skip_io 3_place,$(eval $(
 
 # Clock tree, routing and the final layout of each level. The stock flow
 # does not see our hooks, so a changed hook clears its stage and the later ones.
+# Routing ends with the hold ECO on the routed layout, whose database then
+# stands for the routed one.
 CTS_SCRIPTS = back_end.mk cts_pre.tcl cts_post.tcl
 GRT_SCRIPTS = grt_pre.tcl
-ROUTE_SCRIPTS = route_pre.tcl
+ROUTE_SCRIPTS = route_pre.tcl hold_eco.tcl
+
+# Hold ECO margin (ps): the flat check reads the partitions from another
+# extraction, a few ps apart from the flow's own
+HOLD_ECO_MARGIN = 5
 
 define BACK_END_RULES
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
@@ -134,8 +140,13 @@ $(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(addprefix $(F
 	$(call orfs,$(1)) grt
 
 $(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb $(addprefix $(FLOW_DIR)/common/,$(ROUTE_SCRIPTS))
-	rm -f $$(dir $$@)/5_2_* $$(dir $$@)/5_3_* $$(dir $$@)/5_route.* $$(dir $$@)/6_*
+	rm -f $$(dir $$@)/5_2_* $$(dir $$@)/5_3_* $$(dir $$@)/5_4_* $$(dir $$@)/5_route.* $$(dir $$@)/6_*
 	$(call orfs,$(1)) route
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco_func \
+	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_MODE=func HOLD_ECO_INPUT=5_3_fillcell.odb HOLD_ECO_OUTPUT=5_4_hold_eco_func.odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco_shift \
+	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_MODE=shift HOLD_ECO_INPUT=5_4_hold_eco_func.odb HOLD_ECO_OUTPUT=5_4_hold_eco.odb
+	cp $$(dir $$@)/5_4_hold_eco.odb $$@
 
 $(call results,$(1))/6_final.def $(call results,$(1))/6_final.gds &: $(call results,$(1))/5_route.odb
 	$(call orfs,$(1)) finish

@@ -65,16 +65,20 @@ equiv-placed-afc_slice: afc_slice-netlist
 ci: model-test bench flow-ci early check-floorplan equiv-placed-afc_slice check-scripts-selftest
 
 # Every level through the sign-off command
-# Partitions come first, since the top reads their layouts, their views and
-# their own runs' power. Each run writes build/signoff/LEVEL, which the
-# project's checks read afterwards. A failing run does not stop the others.
-SIGNOFF_RUN_CORES ?= 4
+# Partitions come first, side by side, since the top reads their layouts, their
+# views and their own runs' power. Each run writes build/signoff/LEVEL, which
+# the project's checks read afterwards. A failing run does not stop the others.
+# The layouts are built one level at a time: the stock flow's make does not
+# take parallel runs across levels.
+SIGNOFF_RUN_CORES ?= 5
+SIGNOFF_RUN_CORES_afc_top ?= 6
 .PHONY: signoff signoff-layouts signoff-runs power-sources $(addprefix signoff-run-,$(LEVELS))
 signoff:
 	@failed=""; \
 	for step in signoff-layouts power-sources signoff-runs signoff-scripts check-scan-shift check-reset-x; do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile $$step || failed="$$failed $$step"; \
+	  jobs=1; [ $$step = signoff-runs ] && jobs="2 -k"; \
+	  $(MAKE) --no-print-directory -j$$jobs -f $(PROJECT_ROOT)/Makefile $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
@@ -84,7 +88,7 @@ signoff-layouts: $(addsuffix -final,$(LEVELS)) partitions $(addsuffix -final-ima
 signoff-runs: $(addprefix signoff-run-,$(LEVELS))
 signoff-run-afc_top: signoff-run-afc_slice signoff-run-afc_loop
 $(addprefix signoff-run-,$(LEVELS)): signoff-run-%: sram-views
-	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_ARGS)
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$*.toml -j $(or $(SIGNOFF_RUN_CORES_$*),$(SIGNOFF_RUN_CORES)) $(SIGNOFF_ARGS)
 
 # The committed feed points must match the routed layouts they come from
 power-sources:

@@ -417,8 +417,8 @@ For an issued pilot with current symbol (Ic, Qc) and the stored previous symbol
    * - STATE write
      - {S', P', integ, word}, or {0, 0, integ, word} for a last-of-slot pilot
 
-In the B stepping a pilot with new_path set adds nothing to S and P. It is still
-stored as the previous symbol.
+In the B stepping a pilot with new_path set is stored but not differenced (section B
+stepping below).
 
 Slot end
 ~~~~~~~~
@@ -452,9 +452,8 @@ A last-of-slot pilot then forms the new word from S' and P':
 kp and ki are the CTRL fields. ``>>>`` is an arithmetic shift, which rounds toward
 minus infinity. Since R is close to 2^(e+15) / P', err is about 2^15 x S'/P', the sine
 of the mean phase step between consecutive pilots of a path scaled to Q15. A step of
-0.1 rad gives err of about 3,270. In the B stepping the integrator keeps its old value
-when e is below the CTRL squelch field. With squelch at its reset value of 0 B behaves
-as A.
+0.1 rad gives err of about 3,270. In the B stepping the integrator can hold through a
+weak slot (section B stepping below).
 
 Restart
 ~~~~~~~
@@ -466,6 +465,104 @@ in one cycle, all three SYM[u] <= 0 and STATE[u] <= {0, 0, word <<< 4, word}. In
 later cycle it sends a restart update (frq_restart = 1, frq_word = frq_old = word) to
 the owning slice, which writes the word to FREQ, sets BASE to 0 and sets the user's
 chip count to 0. The ring write is acknowledged after that.
+
+B stepping
+~~~~~~~~~~
+
+The B stepping changes two things in the loop. It obeys the pilot's new_path flag,
+which A ignores, and it squelches the integrator by the CTRL squelch field, which A
+holds but does not use. Ports, issue, the SRAM schedule, the restart and the update
+latency are as in A.
+
+A pilot with new_path set is the first symbol of a new finger, so the symbol held in
+its SYM slot belongs to another finger and the difference would be noise. The pilot is
+stored as the previous symbol, as any pilot is, and adds nothing to S and P. Its own
+power is left out too. The next pilot of the same path and antenna is differenced
+against it as usual.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 30 24
+
+   * - Pilot
+     - SYM slot
+     - STATE write
+     - Slot end uses
+   * - new_path = 0, not last
+     - current symbol
+     - {S', P', integ, word}
+     -
+   * - new_path = 1, not last
+     - current symbol
+     - {S, P, integ, word}
+     -
+   * - new_path = 0, last of slot
+     - current symbol
+     - {0, 0, integ, word}
+     - S', P'
+   * - new_path = 1, last of slot
+     - current symbol
+     - {0, 0, integ, word}
+     - S, P
+
+A new-path pilot that ends its slot still ends it. The sums still clear, and the slot
+end is formed from the sums of the slot's earlier pilots alone. When the slot has no
+other differenced pilot, S = P = 0, so err = 0. For example, if user 9 sends path 0 on
+both antennas and then a last-of-slot pilot on path 1 with new_path set, the slot end
+sees the sums of the two path 0 pilots only.
+
+The squelch field is CTRL[10:6], a 5-bit unsigned threshold with reset value 0. At
+each slot end the loop compares the exponent e of the slot's combined power P' (section
+Slot end, summed over every differenced pilot of all paths and antennas of the slot)
+with it. The integrator updates when e >= squelch and holds otherwise. For squelch 1 to
+31 this means the integrator updates exactly when P' >= 2^squelch. Squelch 0 lets every
+slot end update, as in A. At squelch 31 only a slot with P'[31] set updates.
+
+A slot whose integrator holds still ends normally:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Quantity
+     - Held slot (e < squelch)
+   * - integrator
+     - integ' = integ, unchanged
+   * - new word
+     - word' = sat28((integ >>> 4) + ((err <<< kp) >>> 4)), so the proportional term
+       still moves the word
+   * - update
+     - sent as in every slot end, frq_word = word', frq_old = word, at the same latency
+   * - write-back
+     - STATE[u] <= {0, 0, integ, word'}
+
+A slot with P' = 0 has err = 0, so holding or updating its integrator gives the same
+result.
+
+The squelch can be written at any time. The loop reads ``cfg_squelch`` in the cycle in
+which the slot end is at stage 10, two cycles before the cycle in which its update
+leaves the loop (``frq_valid`` of ``afc_loop``) and three before the slice takes it. kp
+and ki are taken in the same cycle, so a CTRL write never splits a slot end between old
+and new fields. The pilots of the slot before the write count toward P' either way, and
+only the cycle of the compare matters. The core writes CTRL in the cycle before it
+raises ``ack`` to the ring node, which gives the rule exactly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Update at the loop output (``frq_valid``)
+     - Squelch, kp and ki used
+   * - in the first cycle of ``ack`` high, or earlier
+     - old values
+   * - in any later cycle
+     - new values
+
+From the ring side this means that every slot end whose last pilot reaches
+``pilot_data`` after the done packet of the write has left the node uses the new
+values. A slot end that issues straight from the input register is compared 10 cycles
+after its last pilot was on ``pilot_data``, and one that waits in the FIFO or at its
+head is compared correspondingly later.
 
 Rates
 -----
@@ -658,8 +755,9 @@ Global registers
      -
      - read 0
 
-The status counters saturate at 16'hFFFF, and only core reset clears them. Writes to read-only registers are acknowledged and ignored. The squelch
-field is held but unused in the A stepping.
+The status counters saturate at 16'hFFFF, and only core reset clears them. Writes to read-only registers are acknowledged and ignored. In the A
+stepping the squelch field is held and read back but has no effect. Its use in B is
+given in the section B stepping above.
 
 Partition ports
 ---------------
@@ -815,7 +913,7 @@ afc_loop
    * - ``cfg_squelch``
      - in
      - 5
-     - squelch threshold, static, unused in A
+     - squelch threshold, unused in A, compared at every slot end in B
    * - ``sts_restart_done``
      - out
      - 1

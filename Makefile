@@ -4,6 +4,7 @@
 #   make sim TEST=workload   one testbench run on the RTL
 #   make synth               every level's netlist
 #   make place               every level placed, with pictures
+#   make handoff             hand-off views of the block (STEPPING=b for the B stepping)
 #   make signoff             every level rebuilt to GDS, through the sign-off command
 #                            and the project's own checks (outside CI)
 
@@ -11,6 +12,7 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/scripts/checks.mk
+include $(PROJECT_ROOT)/handoff/handoff.mk
 .DEFAULT_GOAL := help
 
 SIGNOFF ?= signoff
@@ -21,7 +23,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: help ci model-test bench early place images check-floorplan signoff
 help:
-	@sed -n '3,9p' $(PROJECT_ROOT)/Makefile
+	@sed -n '3,10p' $(PROJECT_ROOT)/Makefile
 
 # Reference model
 model-test:

@@ -59,6 +59,14 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$ring_outside -max 300 [get_ports {scan_out[11]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[11]}]
 
+# Squelch field to the loop
+# Only the B stepping reads cfg_squelch in the loop, so A's view of the loop has no check
+# at those pins, and nothing would bound their wires, which the B stepping cannot change.
+# We hold the path from the CTRL register to the pins to 450 ps from the launching clock
+# pin: the loop's own constraints give its other configuration inputs 500 ps after the
+# mean clock arrival, less up to 45 ps of skew between the register and that mean.
+set_max_delay 450 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_loop/cfg_squelch[*]}]
+
 # Asynchronous resets
 # Each reset port enters its own two-stage synchronizer, so only the wire to the first
 # stage is bounded, to one core period, and hold is not checked.

@@ -156,3 +156,6 @@ $(addprefix scan-shift-,$(GATE_LEVELS)): scan-shift-%:
 $(addprefix reset-x-,$(GATE_LEVELS)): reset-x-%:
 	@$(call need_files,$(call gate_inputs,$*))
 	cd $(PROJECT_ROOT) && python3 scripts/reset_x.py $* $(call gate_args,$*) --out $(GATE_SIM_DIR)/reset-$*
+
+# Stepping B: synthesis of its loop and equivalence of its final netlist
+include $(TOOLS_DIR)/eco_equiv.mk

@@ -539,12 +539,12 @@ A slot whose integrator holds still ends normally:
 A slot with P' = 0 has err = 0, so holding or updating its integrator gives the same
 result.
 
-The squelch can be written at any time. The loop reads ``cfg_squelch`` in the cycle in
-which the slot end is at stage 10, two cycles before the cycle in which its update
-leaves the loop (``frq_valid`` of ``afc_loop``) and three before the slice takes it. kp
-and ki are taken in the same cycle, so a CTRL write never splits a slot end between old
-and new fields. The pilots of the slot before the write count toward P' either way, and
-only the cycle of the compare matters. The core writes CTRL in the cycle before it
+The squelch can be written at any time. The loop compares with ``cfg_squelch`` as it is
+two cycles before the cycle in which the slot end's update leaves the loop
+(``frq_valid`` of ``afc_loop`` high), and three before the slice's ``frq_valid``. kp and
+ki are taken in the same cycle, so a CTRL write never splits a slot end between old and
+new fields. Pilots before and after the write add to P' alike, and only the cycle of
+the compare matters. The core writes CTRL in the cycle before it
 raises ``ack`` to the ring node, which gives the rule exactly:
 
 .. list-table::

@@ -707,11 +707,51 @@ The A stepping builds the hooks and leaves them inactive:
    * - integrator update enable register, 1 at each slot end
      - input becomes slot end AND (e >= squelch)
 
-Both enables keep at least 300 ps of setup slack in A. The sums still clear at the last
-pilot of a slot in B. B is an ECO script on A's routed databases, with the RTL change as
-a patch, signed off with the same limits and a frozen start. It is proved equivalent to
-A's RTL with the two changes, and an XOR of the two GDS files must differ only on M1
-and above.
+Both enables keep at least 300 ps of setup slack in A. In B they take these inputs, and
+the core reset still clears both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Register
+     - D in A
+     - D in B
+   * - ``diff_enable``
+     - ``stage4_valid``
+     - ``stage4_valid`` AND NOT ``stage4_new_path``
+   * - ``integ_enable``
+     - ``stage10_valid``
+     - ``stage10_valid`` AND (``stage10_exponent`` >= ``cfg_squelch``)
+
+The compare is 5-bit unsigned and true at equality. We read ``stage4_new_path`` and
+``stage10_exponent`` rather than the kept registers, because those registers hold the
+values one cycle later than the enables need. Their D pins sit beside the enables, so
+they are where the ECO taps the two nets. In spare cells the compare is a ripple from
+bit 0, with e the exponent and s the squelch:
+
+.. code-block:: text
+
+   g0 = e[0] OR NOT s[0]
+   gi = (e[i] XOR s[i]) ? e[i] : g(i-1)     for i = 1 to 4
+   integ_enable.D = (A's D) AND g4
+
+Bit 0 takes an inverter and a NAND2, each higher bit an XOR2 and a MUX2, and the final
+AND a NAND2 and an inverter, 16 cells in all. The new-path change is an inverter and a
+NOR2. The squelch comes straight from the loop's port, so its path has only the loop's
+share of the cycle, and the ECO must place the compare near ``integ_enable``.
+
+The sums still clear at the last pilot of a slot in B. What B does at the ports and
+registers is given in the Lishui-AFC interface, section B stepping. B's RTL is the patch
+``eco/b_rtl.patch``, which ``make b-sources`` applies to a copy of ``rtl/`` in
+``build/b``. The testbench's copy there gains the B behaviour in its loop model and
+three B tests (squelch, squelch_write and new_path). The bench allows twelve runs and A
+fills them, so in B's design descriptions each B test follows a short A run after a
+core reset.
+
+B is an ECO script on A's routed databases, signed off with the same limits and a frozen
+start. It is proved equivalent to A's RTL with the two changes, and an XOR of the two
+GDS files must differ only on M1 and above.
 
 Reference model
 ---------------

@@ -2,6 +2,7 @@
 """Self-test of the reference model, its committed vectors and the tracking run."""
 
 import filecmp
+import math
 import os
 import sys
 import tempfile
@@ -112,6 +113,120 @@ def test_loop_slot():
 
     assert loop.pilot_word(afc.make_pilot(3, 6, 0, 1, 1)) is None
     assert loop.sts_range == 1
+
+
+# B stepping
+
+def test_b_new_path():
+    for stepping in ("A", "B"):
+        loop = afc.LoopModel(users=4, kp=0, ki=3, stepping=stepping)
+        loop.restart(1, 0)
+        loop.pilot(1, 0, 0, 1000, 0)
+        loop.pilot(1, 2, 1, 500, 0)
+        assert loop.pilot(1, 2, 1, 0, 700, new_path=1) is None
+        assert loop.users[1].prev[2][1] == (0, 700)
+        if stepping == "A":
+            assert (loop.users[1].sum_s, loop.users[1].sum_p) == (1367, 6796)
+        else:
+            assert (loop.users[1].sum_s, loop.users[1].sum_p) == (0, 4882)
+
+    # a new-path pilot that ends its slot: the slot end sees the earlier pilots alone
+    loop = afc.LoopModel(users=4, kp=0, ki=3, stepping="B")
+    loop.restart(2, 0)
+    loop.pilot(2, 0, 0, 1000, 0)
+    loop.pilot(2, 0, 0, 0, 1000)
+    update = loop.pilot(2, 1, 0, 30000, -30000, last=1, new_path=1)
+    assert (update["sum_s"], update["sum_p"]) == (3906, 7812)
+    assert loop.users[2].prev[1][0] == (30000, -30000)
+    assert (loop.users[2].sum_s, loop.users[2].sum_p) == (0, 0)
+
+    # alone in its slot it leaves S' = P' = 0, so err = 0
+    update = loop.pilot(2, 3, 1, 20000, 20000, last=1, new_path=1)
+    assert (update["sum_s"], update["sum_p"], update["err"]) == (0, 0, 0)
+    assert update["word"] == update["integ"] >> 4
+
+    # the next pilot of that path and antenna is differenced against the stored symbol
+    update = loop.pilot(2, 1, 0, 30000, 30000, last=1)
+    assert update["sum_s"] == afc.pilot_product(30000, 30000, 30000, -30000) >> 8
+
+
+def symbol_of_power(power_sum):
+    """A symbol whose power adds exactly power_sum to P, as negative components."""
+    low = power_sum << 8
+    for sym_i in range(min(math.isqrt(low + 255), 32768), -1, -1):
+        sym_q = math.isqrt(max(low - sym_i * sym_i, 0))
+        if sym_i * sym_i + sym_q * sym_q < low:
+            sym_q += 1
+        if sym_q <= 32768 and sym_i * sym_i + sym_q * sym_q <= low + 255:
+            return -sym_i, -sym_q
+    raise ValueError(power_sum)
+
+
+def b_slot(loop, user, power_sum):
+    """A slot whose P' is exactly power_sum, and the integrator before its slot end."""
+    loop.pilot(user, 5, 0, 0, -32768, last=1)
+    integ = loop.users[user].integ
+    while power_sum - loop.users[user].sum_p > 1 << 23:
+        loop.pilot(user, 4, 0, -32768, -32768)
+    if power_sum - loop.users[user].sum_p > 1 << 22:
+        loop.pilot(user, 4, 0, *symbol_of_power((power_sum - loop.users[user].sum_p) // 2))
+    sym_i, sym_q = symbol_of_power(power_sum - loop.users[user].sum_p)
+    return integ, loop.pilot(user, 5, 0, sym_i, sym_q, last=1)
+
+
+def test_b_squelch():
+    cases = [
+        (0, 1, True), (1, 1, False), (1, 2, True), (1, 3, True),
+        (16, 65535, False), (16, 65536, True), (16, 65537, True),
+        (31, (1 << 31) - 1, False), (31, 1 << 31, True), (31, (1 << 31) + (1 << 20), True),
+    ]
+    for squelch, power_sum, updates in cases:
+        loop = afc.LoopModel(users=1, kp=0, ki=7, squelch=squelch, stepping="B")
+        loop.restart(0, 0x1234)
+        integ, update = b_slot(loop, 0, power_sum)
+        assert update["sum_p"] == power_sum, (squelch, power_sum)
+        assert update["err"] != 0, (squelch, power_sum)
+        expected = afc.saturate(integ + (update["err"] << 7), 32) if updates else integ
+        assert update["integ"] == expected == loop.users[0].integ, (squelch, power_sum)
+
+    # a squelch written in mid-slot counts only at the slot end
+    loop = afc.LoopModel(users=1, kp=0, ki=7, squelch=0, stepping="B")
+    loop.restart(0, 0)
+    loop.pilot(0, 0, 0, 0, -32768, last=1)
+    integ = loop.users[0].integ
+    loop.pilot(0, 0, 0, 1000, 0)
+    loop.squelch = 31
+    assert loop.pilot(0, 0, 0, 0, 1000, last=1)["integ"] == integ
+
+
+def test_b_held_slot():
+    loop = afc.LoopModel(users=2, kp=2, ki=7, squelch=20, stepping="B")
+    loop.restart(0, 0x1234)
+    loop.pilot(0, 0, 0, 0, -32768, last=1)
+    integ = loop.users[0].integ
+    update = loop.pilot(0, 0, 0, 4096, 0, last=1)
+    assert update["e"] == 16 and update["err"] != 0
+    assert update["integ"] == integ == loop.users[0].integ
+    assert update["word"] == afc.saturate((integ >> 4) + ((update["err"] << 2) >> 4), 28)
+    assert update["old"] != update["word"]
+
+    # the same slot with the squelch met updates, and A ignores the squelch
+    for squelch, stepping in ((16, "B"), (20, "A")):
+        other = afc.LoopModel(users=2, kp=2, ki=7, squelch=squelch, stepping=stepping)
+        other.restart(0, 0x1234)
+        other.pilot(0, 0, 0, 0, -32768, last=1)
+        assert other.users[0].integ == integ
+        result = other.pilot(0, 0, 0, 4096, 0, last=1)
+        assert result["integ"] == afc.saturate(integ + (update["err"] << 7), 32)
+
+
+def test_a_is_default():
+    loop = afc.LoopModel(users=2)
+    assert loop.stepping == "A" and loop.squelch == 0
+    loop.restart(0, 0)
+    loop.pilot(0, 0, 0, 100, 0)
+    loop.pilot(0, 0, 0, 0, 100, new_path=1)
+    assert loop.users[0].sum_s == 39
 
 
 # closed loop

@@ -13,6 +13,9 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/scripts/checks.mk
 include $(PROJECT_ROOT)/handoff/handoff.mk
+include $(PROJECT_ROOT)/eco/sources.mk
+include $(PROJECT_ROOT)/eco/layout.mk
+include $(PROJECT_ROOT)/eco/checks.mk
 .DEFAULT_GOAL := help
 
 SIGNOFF ?= signoff
@@ -72,24 +75,34 @@ ci: model-test bench flow-ci early check-floorplan equiv-placed-afc_slice check-
 # the project's checks read afterwards. A failing run does not stop the others.
 # The layouts are built one level at a time: the stock flow's make does not
 # take parallel runs across levels.
+# The B stepping follows from A's final layouts: its loop by the ECO script,
+# its top as A's with B's loop merged in. Its runs go beside A's.
 SIGNOFF_RUN_CORES ?= 5
+SIGNOFF_RUN_CORES_afc_loop_b ?= 4
 SIGNOFF_RUN_CORES_afc_top ?= 6
-.PHONY: signoff signoff-layouts signoff-runs power-sources $(addprefix signoff-run-,$(LEVELS))
+SIGNOFF_RUN_CORES_afc_top_b ?= 6
+SIGNOFF_CONFIGS = $(LEVELS) afc_loop_b afc_top_b
+.PHONY: signoff signoff-layouts signoff-runs power-sources $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 signoff:
 	@failed=""; \
-	for step in signoff-layouts power-sources signoff-runs signoff-scripts check-scan-shift check-reset-x; do \
+	for step in signoff-layouts power-sources signoff-runs signoff-scripts check-scan-shift check-reset-x \
+	  gds-xor equiv-b-afc_loop; do \
 	  echo "== $$step"; \
-	  jobs=1; [ $$step = signoff-runs ] && jobs="2 -k"; \
+	  jobs=1; [ $$step = signoff-runs ] && jobs="3 -k"; \
 	  $(MAKE) --no-print-directory -j$$jobs -f $(PROJECT_ROOT)/Makefile $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-signoff-layouts: $(addsuffix -final,$(LEVELS)) partitions $(addsuffix -final-image,$(LEVELS))
+signoff-layouts: $(addsuffix -final,$(LEVELS)) partitions $(addsuffix -final-image,$(LEVELS)) \
+  afc_loop-b afc_loop-b-abstract afc_top-b b-sources synth-b-afc_loop
 
-signoff-runs: $(addprefix signoff-run-,$(LEVELS))
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 signoff-run-afc_top: signoff-run-afc_slice signoff-run-afc_loop
-$(addprefix signoff-run-,$(LEVELS)): signoff-run-%: sram-views
+signoff-run-afc_top_b: signoff-run-afc_slice signoff-run-afc_loop_b
+signoff-run-afc_loop_b signoff-run-afc_top_b: b-sources
+signoff-run-afc_loop_b: synth-b-afc_loop
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%: sram-views
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$*.toml -j $(or $(SIGNOFF_RUN_CORES_$*),$(SIGNOFF_RUN_CORES)) $(SIGNOFF_ARGS)
 
 # The committed feed points must match the routed layouts they come from

@@ -377,7 +377,8 @@ the east end (not to scale)::
 
 All three streams are on the south edge in the finger bank's order. From west to east
 come chip groups k = 0 to 15 (``chip_valid[k]``, then ``chip_data[34k+33:34k]`` from its
-lowest bit up), then the pilot port and then the sample port, all on M5. The ring,
+highest bit down), then the pilot port and then the sample port, each with its valid
+first and its data from the highest bit down, all on M5. The ring,
 clocks, resets, ``test_mode`` and scan are on the west edge.
 
 Lane l of each slice sits in the l-th quarter of the strip, over chip groups 4l to

@@ -26,6 +26,11 @@ module afc_tb;
   localparam int CONFIG_TAKEN = 95;
   localparam int PILOT_TO_ISSUE = 2;
 
+  // Cycles from a slot end driven on the pilot port, issued at once, to the cycle in which its
+  // integrator is written back with the state memory free: 11 edges to the output register and
+  // the holding register, then the write.
+  localparam int WRITEBACK_AFTER_PILOT = 11;
+
   // ports
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -1027,9 +1032,11 @@ module afc_tb;
 
   // Ring reset for exactly the given number of ring cycles. Every packet in the ring or still queued
   // is dropped. With first_access set, a read of the ID is driven in the first cycle after the reset.
+  // A stream of packets for other nodes, back to back from the same cycle on, goes to stream_packets.
   ring_packet first_packet;
+  ring_packet stream_packets [$];
 
-  task automatic ring_reset(int length, bit first_access = 1'b0);
+  task automatic ring_reset(int length, bit first_access = 1'b0, int stream = 0);
     ring_packet dropped [$];
     @(posedge ring_clk);
     ring_rst_n <= 1'b0;
@@ -1046,6 +1053,9 @@ module afc_tb;
     first_packet = null;
     if (first_access)
       first_packet = ring_queue(1'b1, global_address(8), 32'd0);
+    stream_packets.delete();
+    for (int n = 0; n < stream; n++)
+      stream_packets.push_back(ring_queue(n % 2, 14'($urandom), {3'(1 + n % 7), 29'($urandom)}, 1 + n % 7));
     @(posedge ring_clk);
     ring_rst_n <= 1'b1;
     @(posedge ring_clk);
@@ -1274,16 +1284,28 @@ module afc_tb;
     longint rate;
     int occupancy;
     longint sent_cycle;
+    int lane_number;
+    logic [59:0] delays;
 
     bench_start();
     prefill(256, 4.0);
     // A ring write costs about 200 cycles, so only the last context of each lane gets delays (two
-    // paths, up to 1016). It reads after the most words have been written during the pass.
-    for (int u = 0; u < ALL_USERS; u++)
+    // paths, up to 1016). It reads after the most words have been written during the pass. The
+    // n-th lane counted slice by slice also gets delays on context n, on two paths three apart,
+    // with the values of the delay walk, which have most bits set.
+    for (int u = 0; u < ALL_USERS; u++) begin
+      lane_number = 4 * (u % 4) + (u >> 2) % 4;
       if (u >> 4 == LANE_USERS - 1)
         user_start(u, random_word(), 6'h3f, sparse_delays(1016, 2));
+      else if (u >> 4 == lane_number % LANE_USERS) begin
+        delays = '0;
+        for (int p = lane_number % 3; p < 6; p += 3)
+          delays[10 * p +: 10] = walk_value((u >> 2) % 4, u >> 4, p);
+        user_start(u, random_word(), 6'h3f, delays);
+      end
       else
         user_start(u, random_word(), 6'h3f, 60'd0);
+    end
     read_overrun(overrun_before);
 
     traffic_users.delete();
@@ -1479,6 +1501,40 @@ module afc_tb;
       fail("no word passed the old word on");
     if (latency > 17)
       fail($sformatf("frequency update took at least %0d cycles, more than 17", latency));
+
+    // A slot end that reaches the FIFO head in the cycle in which the user's previous slot end is
+    // written back waits for that write, so its update is a cycle later than a lone one's, and
+    // the fetch that a word at threshold + 1 starts still has the old word. The second slot end
+    // repeats the first's symbol, so its error is 0 and the word moves back by the first one's
+    // proportional step. The first word's own pass uses a fetch made before both updates and is
+    // not judged.
+    step_pilots(user, 1'b0);
+    pilot_idle();
+    wait_cycles(50);
+    pilot(user, 0, 0, 1'b1, 1'b0, 0, 1000, WRITEBACK_AFTER_PILOT);
+    pilot(user, 0, 0, 1'b1, 1'b0, 0, 1000, 1);
+    pilot_idle();
+    pilot_cycle = state.word_time[state.word_time.size() - 1];
+    new_index = state.words.size() - 1;
+    while (cycle < pilot_cycle + threshold)
+      @(posedge core_clk);
+    state.log_time.delete();
+    state.log_index.delete();
+    send_word(word_cycle);
+    for (int n = 0; n < 2; n++) begin
+      wait_cycles(40);
+      send_word(next_cycle);
+    end
+    wait_cycles(40);
+    if (state.log_index.size() != 3)
+      fail($sformatf("three words after a slot end behind a write-back gave %0d chip groups", state.log_index.size()));
+    else begin
+      if (state.log_index[1] >= new_index)
+        fail($sformatf("a slot end behind its user's write-back reached the lane as early as a lone one (word %0d cycles after it)",
+                       word_cycle - pilot_cycle));
+      if (state.log_index[2] != new_index)
+        fail("a slot end behind its user's write-back did not reach the lane");
+    end
     state.log_on = 0;
     set_ctrl(CTRL_RESET);
     wait_cycles(100);
@@ -1735,9 +1791,14 @@ module afc_tb;
     pilot_idle();
   endtask
 
+  // A delay value made of lane, context and path, inverted, so that values are distinct and most
+  // bits are set
+  function automatic logic [9:0] walk_value(int lane, int ctx, int path);
+    return ~{2'(lane), 4'(ctx), 3'(path), 1'b0};
+  endfunction
+
   // Writes the delay of one path of the first contexts of each lane of a slice, then reads them
-  // all back. The value of each register is its lane, context and path inverted, so that values
-  // are distinct and most bits are set. These users of the slice must be inactive.
+  // all back. These users of the slice must be inactive.
   task automatic delay_walk(int slice, int shift, int contexts);
     int user;
     int path;
@@ -1746,7 +1807,7 @@ module afc_tb;
       for (int ctx = 0; ctx < contexts; ctx++) begin
         user = global_user(slice, lane, ctx);
         path = (ctx + shift) % 6;
-        value = ~{2'(lane), 4'(ctx), 3'(path), 1'b0};
+        value = walk_value(lane, ctx, path);
         reg_write(user_address(user, path + 1), {22'd0, value});
         delay_value[user][path] = value;
       end
@@ -1891,6 +1952,8 @@ module afc_tb;
     logic [31:0] data;
     ring_packet during;
     ring_packet after;
+    int low;
+    int high;
 
     bench_start();
     prefill(64, 4.0);
@@ -1943,6 +2006,21 @@ module afc_tb;
       reg_expect(user_address(traffic_users[n], 3), 32'd0, "DELAY");
     end
     check_counters("core reset");
+
+    // A core reset with pilots waiting in the FIFO empties it, so that a burst just after the
+    // reset fills it from empty and drops as many pilots as that gives.
+    for (int k = 0; k < 20; k++)
+      pilot(global_user(k % 4, (k / 4) % 4, 6), k % 6, 0, 1'b0, 1'b0, random_symbol(), random_symbol(), 1);
+    pilot_idle();
+    core_reset(CORE_RESET_MIN);
+    for (int k = 0; k < 40; k++)
+      pilot(global_user(k % 4, (k / 4) % 4, 7), k % 6, 0, 1'b0, 1'b0, random_symbol(), random_symbol(), 1);
+    pilot_idle();
+    overflow_bounds(40, low, high);
+    overflow_min = overflow_min + low;
+    overflow_max = overflow_max + high;
+    wait_cycles(100);
+    check_counters("burst after a core reset");
 
     // traffic again
     wait_cycles(100);
@@ -1998,6 +2076,19 @@ module afc_tb;
     ring_reset(RING_RESET_MIN);
     reg_expect(global_address(8), afc_pkg::BLOCK_ID, "ID after ring reset");
 
+    // A stream that runs on from the last cycle of a reset, with no idle beat, is dropped whole,
+    // since a beat in it could be the data beat of a cut packet. Their data beats also carry a
+    // hop, so that one taken for a header would be passed on.
+    ring_reset(RING_RESET_MIN, 1'b0, 8);
+    repeat (2 * stream_packets.size() + 10) @(posedge ring_clk);
+    foreach (stream_packets[n]) begin
+      if (stream_packets[n].done)
+        fail($sformatf("packet %08x of a stream unbroken since the ring reset was passed on",
+                       stream_packets[n].header));
+      ring_wait(stream_packets[n], 0);
+    end
+    reg_expect(global_address(8), afc_pkg::BLOCK_ID, "ID after a stream across a ring reset");
+
     // A reset at each ring cycle of a register write, and an access in the first cycle after it.
     // The register is a delay of a user that is not active, so the traffic does not depend on it.
     idle_user = global_user(1, 1, LANE_USERS - 1);
@@ -2032,6 +2123,30 @@ module afc_tb;
     expect_words(0, ALL_USERS);
     wait_quiet(200);
     check_counters("ring reset");
+
+    // A ring reset while the core runs a FREQ write. Slot ends every third cycle give each free
+    // state cycle to a write-back, so the restart, and with it the access, is held until they
+    // stop. The core sees the request fall before its access ends and gives no acknowledge.
+    // Whether the write was performed is left open, so the user's loop state is unknown after.
+    traffic_users.delete();
+    for (int n = 0; n < 8; n++)
+      traffic_users.push_back(global_user(n % 4, n / 4, 5));
+    pilots_run = 1'b1;
+    fork
+      slot_end_traffic(3);
+    join_none
+    request = ring_queue(1'b0, user_address(idle_user, 7), {4'd0, random_word()});
+    wait_sent(request);
+    while (cycle < request.tx_cycle + RESTART_TAKEN + 40)
+      @(posedge core_clk);
+    ring_reset(RING_RESET_MIN);
+    wait_cycles(100);
+    pilots_run = 1'b0;
+    loop_known[idle_user] = 0;
+    wait_cycles(100);
+    set_ctrl(CTRL_RESET);
+    reg_expect(global_address(0), {21'd0, CTRL_RESET}, "CTRL after a ring reset during a held restart");
+    check_counters("ring reset during a held restart");
   endtask
 
   // ------------------------------------------------------------------
@@ -2278,6 +2393,8 @@ module afc_tb;
     int sq [$];
     ring_packet request;
     longint sent_cycle;
+    int stopped;
+    int stop_word;
 
     bench_start();
     prefill(64, 4.0);
@@ -2361,6 +2478,51 @@ module afc_tb;
     wait_cycles(400);
     expect_words(0, ALL_USERS);
     wait_quiet(200);
+
+    // The same with more users in the lane, where the pass must go on with the users after the
+    // stopped one. In slice 0, lane 1 has contexts 0 to 2 (high) and stops context 1, and lane 0
+    // has contexts 0 to 2 and 10, whose fetches all wait. One word first ends a pass, so that
+    // each lane starts the next one from context 0.
+    stop_samples();
+    for (int ctx = 0; ctx < 3; ctx++) begin
+      user_start(global_user(0, 0, ctx), random_word(), 6'(1 << ctx), 60'd0);
+      if (ctx < 2)
+        user_start(global_user(0, 1, ctx), random_word(), 6'(1 << ctx), 60'd0);
+    end
+    user_start(global_user(0, 0, 10), random_word(), 6'b100000, 60'd0);
+    stopped = global_user(0, 1, 1);
+    send_word(sent_cycle);
+    wait_cycles(150);
+
+    traffic_users.delete();
+    for (int n = 0; n < 8; n++)
+      traffic_users.push_back(global_user(0, n % 4, 8 + n / 4));
+    pilots_run = 1'b1;
+    fork
+      slot_end_traffic(3);
+    join_none
+    request = ring_queue(1'b0, user_address(stopped, 0), {25'd0, ctx_value[stopped][6:1], 1'b0});
+    wait_sent(request);
+    while (cycle < request.tx_cycle + CONFIG_TAKEN - 12)
+      @(posedge core_clk);
+    count_passes = 1'b1;
+    stop_word = history.size();
+    send_word(sent_cycle);
+    ring_wait(request);
+    if (!request.done || request.rx_header[27:26] != 2'd1)
+      fail("context write during a waiting fetch did not complete");
+    ctx_value[stopped][0] = 1'b0;
+    users_state[stopped].on = 0;
+    users_state[stopped].off_after = cycle + 1500;
+    pilots_run = 1'b0;
+    wait_cycles(150);
+    expect_full_passes(stop_word, stop_word + 1);
+    count_passes = 1'b0;
+    start_samples(40.0);
+    user_activate(stopped, 6'b000010, 60'd0);
+    wait_cycles(400);
+    expect_words(0, ALL_USERS);
+    wait_quiet(200);
     check_counters("arithmetic");
   endtask
 
@@ -2385,6 +2547,10 @@ module afc_tb;
     for (int r = 1; r < 8; r++)
       reg_expect(global_address(r), 32'd0, "status");
     reg_expect(global_address(8), afc_pkg::BLOCK_ID, "ID");
+
+    // CTX after reset, of context k in lane output k
+    for (int k = 0; k < 16; k++)
+      reg_expect(user_address(global_user(k % 4, k / 4, k % LANE_USERS), 0), 32'd0, "CTX after reset");
 
     // writes to read-only and unused global registers change nothing
     for (int r = 1; r < 16; r++)

@@ -159,6 +159,11 @@ input ports that drive nothing. The Liberty files are the kit's LVT and SLVT set
 the corner and the SRAMs' typical views, which the constraints derate by corner.
 Partitions alone are timed the same way, with no sub-blocks.
 
+The timer is the router's. On early edges it counts the inputs of a gate that switch in
+the same window as switching together, which sign-off's timer does not, so on a full
+adder or an XNOR it can read hold up to 20 ps shorter than sign-off (run hold-eco-1).
+We keep that reading, and the layout flow's hold ECO stage pads the paths it shows.
+
 Self-test
 ---------
 
@@ -205,3 +210,24 @@ difference enable (``diff_enable``) and the integrator update enable
 (``integ_enable``), the two registers whose inputs the B stepping rewires. Each must
 keep at least 300 ps (``make check-b-enables``). With the bar set to 900 ps
 (``ENABLE_SLACK_PS=900``) it fails, as it should.
+
+GDS XOR of the B stepping
+-------------------------
+
+``gds_xor.py`` compares A's and B's GDS of the loop and of the top (``make gds-xor``).
+It first finds the cells whose own shapes or instances differ, then XORs layer by layer
+over those areas only, in tiles, and prints the area of difference of each layer. It
+fails on any difference in a cell's placement (child cell and transform) and on any
+difference on a layer below M1: only M1 to M9 (layers 19, 20, 30 to 90) and V1 to V9
+(21, 25, 35 to 95) of the kit's layer map may differ. ``--flat`` XORs the whole die
+instead. ``make gds-xor-selftest`` compares each level's A with itself and with copies
+that carry one fault each, put inside the loop's cell at the top: a moved flop, an
+added inverter and a V0 box must fail, and an M1 box must pass.
+
+Equivalence of B
+----------------
+
+``make equiv-b-afc_loop`` proves B's final, scan-stitched loop netlist equal to B's RTL
+(A's RTL with the patch of ``eco/``), with ``scan_en`` held low and the scan outputs
+left out, through ``tools/``. An undecided point fails like a difference. A's final
+loop against B's RTL fails, as it should.

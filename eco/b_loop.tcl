@@ -118,11 +118,13 @@ set integ_valid [[$integ_register findITerm D] getNet]
 set new_path_n [inverted_output [register $block {stage4_new_path[$]*}]]
 for { set bit 0 } { $bit < 5 } { incr bit } {
   lappend exponent_n [inverted_output [register $block "stage10_exponent\\\[$bit\\\]\[\$\]*"]]
-  set port [$block findBTerm "cfg_squelch\[$bit\]"]
-  if { $port eq "NULL" || [$port getNet] eq "NULL" } {
-    fail "no net on port cfg_squelch\[$bit\]"
+  # A buffers each squelch port and leaves the buffer's output free for B
+  set buffered [$block findNet "port_cfg_squelch_$bit\_"]
+  if { $buffered eq "NULL" } {
+    fail "no buffered net of port cfg_squelch\[$bit\]"
   }
-  lappend squelch [$port getNet]
+  $buffered setDoNotTouch 0
+  lappend squelch $buffered
 }
 foreach net [list $diff_valid $integ_valid] {
   foreach iterm [$net getITerms] {

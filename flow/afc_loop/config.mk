@@ -55,6 +55,10 @@ export PDN_TCL = $(FLOW_DIR)/common/pdn_block.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/common/keep_registers.tcl
 export KEEP_REGISTERS = new_path* exponent*
 
+# The squelch inputs, which only the B stepping reads, get their port buffers
+# in A, since B may add no cell
+export PORT_BUFFERS = cfg_squelch[0] cfg_squelch[1] cfg_squelch[2] cfg_squelch[3] cfg_squelch[4]
+
 # Spares: 3 x 19 clusters over the core. Those whose grid point falls on an
 # SRAM go to the nearest rows in the spine.
 export POST_PDN_TCL = $(FLOW_DIR)/common/spares.tcl

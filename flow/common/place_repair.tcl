@@ -17,8 +17,21 @@ if { [info exists ::env(PORT_BUFFERS)] } {
     set x [ord::dbu_to_microns [expr { min(max([$box xMin], [$core xMin]), [$core xMax]) }]]
     set y [ord::dbu_to_microns [expr { min(max([$box yMin], [$core yMin]), [$core yMax]) }]]
     regsub -all {[^A-Za-z0-9_]+} $port _ base
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
-      -location [list $x $y] -buffer_name port_buffer_$base -net_name port_$base
+    set net [$bterm getNet]
+    if { [llength [$net getITerms]] > 0 } {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -location [list $x $y] -buffer_name port_buffer_$base -net_name port_$base
+    } else {
+      # A port that nothing reads yet gets its buffer all the same, with an
+      # output that drives nothing, so that a later metal change can use the
+      # port behind a buffer. Detailed placement below makes it legal.
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_buffer_$base]
+      $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect [odb::dbNet_create $block port_$base]
+      [$block findNet port_$base] setDoNotTouch 1
+    }
   }
 
   # Repair would take them out again, since they cost delay on a path that meets

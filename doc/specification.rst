@@ -783,8 +783,8 @@ design review's R10, which add no logic (the synthesized netlists stayed the sam
 for byte). A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in the runs table.
 
-The frozen netlists and the utilization targets give these outlines, which each
-level's sign-off configuration now holds as a goal on ``die_area_um2``:
+The frozen netlists and the utilization targets give these outlines, which the
+specification's limits hold as a goal on ``die_area_um2`` at each level:
 
 .. list-table::
    :header-rows: 1
@@ -792,7 +792,7 @@ level's sign-off configuration now holds as a goal on ``die_area_um2``:
    * - Level
      - Core (um)
      - Die (um)
-     - Utilization, routed (run signoff-1)
+     - Utilization, routed (run signoff-2)
    * - ``afc_slice``
      - 335.016 x 46.170
      - 336.096 x 47.250

@@ -74,8 +74,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 # Port registers stand next to their pins (macros.tcl), so a buffer on each
 # port would only add a cell and its delay.
 export DONT_BUFFER_PORTS = 1
-# These meet logic at once and get a buffer each
-export PORT_BUFFERS = core_rst_n ring_rst_n scan_in[1]
+# These meet logic or a partition's pin at once and get a buffer each. Which
+# scan inputs reach a partition's pin with no repeater depends on the placement,
+# so every one of them gets its buffer.
+export PORT_BUFFERS = core_rst_n ring_rst_n $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11,scan_in[$(chain)])
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -65,7 +65,12 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[11]}]
 # We hold the path from the CTRL register to the pins to 450 ps from the launching clock
 # pin: the loop's own constraints give its other configuration inputs 500 ps after the
 # mean clock arrival, less up to 45 ps of skew between the register and that mean.
-set_max_delay 450 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_loop/cfg_squelch[*]}]
+# B's view of the loop checks the pins itself, with its own path to the integrator
+# enable, and the bound would then take the period's place in that check, so B's
+# configuration sets STEPPING to b and the bound is left out.
+if {![info exists ::STEPPING] || $::STEPPING ne "b"} {
+  set_max_delay 450 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_loop/cfg_squelch[*]}]
+}
 
 # Asynchronous resets
 # Each reset port enters its own two-stage synchronizer, so only the wire to the first

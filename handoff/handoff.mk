@@ -174,7 +174,7 @@ $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF_OUT)/sdc/$(HANDOFF_BLOCK)_$(mode)_$(1).sdc: $(PROJECT_ROOT)/constraints/$(HANDOFF_BLOCK)_$(mode).sdc \
   $(HANDOFF_WORK)/$(1)/insertion_$(1).txt $(HANDOFF_DIR)/plain_sdc.tcl
 	mkdir -p $$(@D)
-	tclsh $(HANDOFF_DIR)/plain_sdc.tcl $$< $(HANDOFF_WORK)/$(1)/insertion_$(1).txt \
+	STEPPING=$(STEPPING) tclsh $(HANDOFF_DIR)/plain_sdc.tcl $$< $(HANDOFF_WORK)/$(1)/insertion_$(1).txt \
 	  '$(HANDOFF_BLOCK), $(handoff_mode_$(mode)), $(1) corner' $$@
 )
 endef

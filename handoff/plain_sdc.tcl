@@ -23,6 +23,11 @@ if { [dict size $insertion] == 0 } {
 # Commands run in a safe interpreter of their own, which records each one. A
 # command that is not known stops the run, so that no constraint is dropped unseen.
 set recorder [interp create -safe]
+
+# The stepping, which the constraints read where A and B differ
+if { [info exists ::env(STEPPING)] } {
+  interp eval $recorder [list set ::STEPPING $::env(STEPPING)]
+}
 set emitted {}
 
 proc quote { word } {

@@ -47,6 +47,7 @@ lib = { slow = "build/views/fakeram7_64x28.lib", typical = "build/views/fakeram7
 [[mode]]
 name = "func"
 sdc = ["constraints/afc_top_func.sdc"]
+vars = { STEPPING = "b" }
 
 [[mode]]
 name = "shift"

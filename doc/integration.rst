@@ -100,7 +100,7 @@ to the clock pin of each partition, whose own tree continues inside. The port bu
 count from the mean insertion delay of the block's flops, so the SoC's flops on these
 ports should be clocked at about that delay. The table gives the insertion from the
 clock pin to the top's own flops (1,346 on ``core_clk``, 143 on ``ring_clk``), measured
-on the final layout of run signoff-1 with its extraction and the constraints' 5%
+on the final layout of run signoff-2 with its extraction and the constraints' 5%
 derates. The early figures are derated down and the late ones up.
 
 .. list-table::
@@ -115,40 +115,40 @@ derates. The early figures are derated down and the late ones up.
      - Latest (ps)
    * - ``core_clk``
      - slow
-     - 345.6
-     - 374.1
-     - 431.0
-     - 445.5
+     - 325.9
+     - 339.2
+     - 390.9
+     - 400.6
    * - ``core_clk``
      - typical
-     - 263.6
-     - 287.6
-     - 330.2
-     - 342.3
+     - 248.8
+     - 261.6
+     - 300.5
+     - 308.7
    * - ``core_clk``
      - fast
-     - 217.4
-     - 238.8
-     - 273.2
-     - 283.7
+     - 205.2
+     - 217.8
+     - 249.4
+     - 256.8
    * - ``ring_clk``
      - slow
-     - 48.8
-     - 50.0
-     - 60.1
-     - 60.8
+     - 48.9
+     - 49.5
+     - 59.2
+     - 59.8
    * - ``ring_clk``
      - typical
-     - 37.3
-     - 38.7
-     - 46.0
-     - 46.6
+     - 37.6
+     - 38.3
+     - 45.4
+     - 46.2
    * - ``ring_clk``
      - fast
-     - 30.7
-     - 32.4
-     - 38.1
-     - 38.8
+     - 31.2
+     - 32.0
+     - 37.6
+     - 38.6
 
 The Liberty view carries the block's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on its clock pins. A timer applies them only to a
@@ -197,7 +197,7 @@ The static drop limit is 3% of the supply per rail. The drops of the top and of 
 partition add, so the specification gives a partition 1.0% and the top 2.0%
 (``signoff/afc_slice.limits.toml``, ``afc_loop.limits.toml`` and
 ``afc_top.limits.toml``), counted from those feed points as ideal sources. Run
-signoff-1 measured 0.782% in the slice, 0.381% in the loop and 1.909% in the top, so the
+signoff-2 measured 0.782% in the slice, 0.381% in the loop and 1.907% in the top, so the
 worst path from a feed point to a cell is 2.69%. The 3% is taken up inside the block,
 so any drop in the SoC's grid down to the M8 straps comes on top of these figures and
 must be budgeted by the SoC.

@@ -220,7 +220,85 @@ a row covers three levels, its figures are given as slice / loop / top.
      - n/a
      - n/a
      - n/a
+   * - hold-eco-1
+     - e4460ed
+     - slice / loop / top, route-7 copies
+     - hold ECO stage after routing (trial)
+     - n/a
+     - n/a
+     - +13.09 / +13.39 / +5.38 (flow's extraction, was +13.09 / -0.95 / +0.36)
+     - n/a
+     - unchanged
+     - 0 / +6 / +215 cells
+     - n/a
+   * - signoff-2
+     - 5b2ade2
+     - afc_slice
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +93.5
+     - 0
+     - +11.1
+     - none
+     - 0
+     - 30,015 (with taps)
+     - 4,957
+   * - signoff-2
+     - 5b2ade2
+     - afc_loop
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +53.2
+     - 0
+     - +12.1
+     - none
+     - 0
+     - 14,020 (with taps)
+     - 2,252
+   * - signoff-2
+     - 5b2ade2
+     - afc_top
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +31.4
+     - 0
+     - +4.3
+     - none
+     - 0
+     - 10,227
+     - 1,361
+   * - signoff-2
+     - 5b2ade2
+     - afc_loop_b
+     - B's ECO and make signoff, SIGNOFF PASS
+     - +31.5
+     - 0
+     - +12.2
+     - none
+     - 0
+     - 14,020 (0 added, moved or resized)
+     - 2,252
+   * - signoff-2
+     - 5b2ade2
+     - afc_top_b
+     - sign-off, FAIL (setup -122.7 ps on the squelch wires)
+     - -122.7
+     - -247.6
+     - n/a
+     - none
+     - n/a
+     - 10,227
+     - 1,361
+   * - signoff-2
+     - 5b2ade2
+     - afc_top flat with partitions
+     - project's flat timing, 2 modes x 3 corners
+     - +26.9
+     - 0
+     - +8.3 (loop alone +8.4)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records: ``sizing.rst`` (synth-1, sizing-48 and the choice of USERS),
-``place-1.rst``, ``place-2.rst``, ``route-4.rst``, ``route-7.rst`` and ``signoff-1.rst``
-(with flat-1 and the scan and reset runs).
+``place-1.rst``, ``place-2.rst``, ``route-4.rst``, ``route-7.rst``, ``signoff-1.rst``
+(with flat-1 and the scan and reset runs), ``hold-eco-1.rst`` and ``signoff-2.rst`` (with
+signoff-2b, the second run of B's top, and the hand-off views).

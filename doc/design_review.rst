@@ -23,7 +23,7 @@ R10 come from the first review and S1 to S5 from the second.
        written at 4. State SRAM read at 4, registered at 5, written at 6. One free cycle
        in three on each loop SRAM, and one holding register for the write-back.
      - bench run test=pilots (passes, signoff-2); sign-off's setup slack of afc_loop at
-       the slow corner ({loop_setup} ps, signoff-2)
+       the slow corner (+53.2 ps, signoff-2)
    * - R2
      - User 9's last pilot of a slot is also a new finger's first symbol. Gating only the
        state write still leaves S + p in the final sums, and masking about 100 bits is
@@ -35,8 +35,10 @@ R10 come from the first review and S1 to S5 from the second.
      - The B stepping's ECO (``eco/b_loop.tcl``: 2 spare gates at the difference enable),
        its bench case test=overrun,then=new_path with a new-path pilot as the first, a
        middle and the last of a slot (passes on B's RTL, fails on A's), B's equivalence
-       proof and the GDS XOR ({b_result}, signoff-2). In A, the project's check of setup
-       slack at the two enables ({enables}, at least 300 ps).
+       proof and the GDS XOR (B's loop and top SIGNOFF PASS, the XOR differs only on M2
+       to M6 and V1 to V5, and the netlist is equivalent to B's RTL, signoff-2). In A,
+       the project's check of setup slack at the two enables (486.8 and 488.5 ps, at
+       least 300 ps).
    * - R3
      - After core reset, or when a context is reused, the loop's integrator, sums and
        previous symbols are whatever the SRAMs hold, and the first slot end sends a word
@@ -76,14 +78,14 @@ R10 come from the first review and S1 to S5 from the second.
      - SRAM paths are budgeted and constrained at 1.40 late at the slow corner and
        0.75 early at the fast corner, and figures that rest on them are estimates.
      - sign-off's slack of afc_slice and afc_loop at the slow and fast corners (setup
-       {slice_setup} and {loop_setup} ps, hold {slice_hold} and {loop_hold} ps, signoff-2)
+       +93.5 and +53.2 ps, hold +11.1 and +12.1 ps, signoff-2)
    * - R8
      - A top grid on M8 and M9 breaks the top's M7 limit and blocks the SoC over all six
        instances.
      - medium
      - Supply stays within each level's layers. The top's M7 straps are the supply pins,
        with sources where the SoC's grid lands, at a pitch of 20 um or less.
-     - sign-off's routing check at each level and its drop analysis of afc_top ({top_ir}%
+     - sign-off's routing check at each level and its drop analysis of afc_top (1.907%
        of the 2.0% share, signoff-2)
    * - R9
      - ``USERS`` set from the synthesis count lands near 125,000 cells as placed, since
@@ -92,7 +94,7 @@ R10 come from the first review and S1 to S5 from the second.
      - ``USERS`` is set from the synthesis count plus a stated allowance for spares,
        trees and hold buffers, and the first placement checks it.
      - cell counts of the first placement at each level in the runs table (place-2), and
-       the placed counts of signoff-2 ({placed})
+       the placed counts of signoff-2 (4 x 30,015 + 14,020 + 10,227)
    * - R10
      - Registering the pilot port in the top as well as in the loop makes the update 16
        edges.

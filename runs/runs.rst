@@ -286,6 +286,17 @@ a row covers three levels, its figures are given as slice / loop / top.
      - n/a
      - 10,227
      - 1,361
+   * - signoff-2b
+     - 7e22621
+     - afc_top_b
+     - sign-off over signoff-2's layouts, SIGNOFF PASS
+     - +31.4
+     - 0
+     - +4.3
+     - none
+     - 0
+     - 10,227
+     - 1,361
    * - signoff-2
      - 5b2ade2
      - afc_top flat with partitions

@@ -52,3 +52,17 @@ afc_top,setup_slack_ns,0.031358
 afc_top,synth_cells,3280
 afc_top,timed_endpoints,8175
 afc_top,wire_length_um,178797
+afc_top_b,bench_chips_per_kcycle,15889
+afc_top_b,cell_area_um2,1360.53
+afc_top_b,core_area_um2,91030.1
+afc_top_b,die_area_um2,91724.9
+afc_top_b,excepted_endpoints,328
+afc_top_b,exceptions,16
+afc_top_b,hold_slack_ns,0.00426
+afc_top_b,max_delays_ns,0.8888
+afc_top_b,period_ns,0.8888
+afc_top_b,power_mw,86.8361
+afc_top_b,setup_slack_ns,0.031358
+afc_top_b,synth_cells,3280
+afc_top_b,timed_endpoints,8180
+afc_top_b,wire_length_um,178797

@@ -800,7 +800,7 @@ specification's limits hold as a goal on ``die_area_um2`` at each level:
    * - ``afc_loop``
      - 74.034 x 199.800
      - 75.114 x 200.880
-     - 53.5% (target 54%)
+     - 53.6% (target 54%)
    * - ``afc_top``
      - 431.136 x 211.140
      - 432.216 x 212.220

@@ -86,7 +86,7 @@ SIGNOFF_CONFIGS = $(LEVELS) afc_loop_b afc_top_b
 signoff:
 	@failed=""; \
 	for step in signoff-layouts power-sources signoff-runs signoff-scripts check-scan-shift check-reset-x \
-	  gds-xor equiv-b-afc_loop; do \
+	  gds-xor equiv-b-afc_loop flat-timing-b; do \
 	  echo "== $$step"; \
 	  jobs=1; [ $$step = signoff-runs ] && jobs="3 -k"; \
 	  $(MAKE) --no-print-directory -j$$jobs -f $(PROJECT_ROOT)/Makefile $$step || failed="$$failed $$step"; \

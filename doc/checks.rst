@@ -231,3 +231,15 @@ Equivalence of B
 (A's RTL with the patch of ``eco/``), with ``scan_en`` held low and the scan outputs
 left out, through ``tools/``. An undecided point fails like a difference. A's final
 loop against B's RTL fails, as it should.
+
+Flat timing of B
+----------------
+
+``make flat-timing-b`` runs the flat timing check above on B's layouts: B's loop alone,
+and the top flat with A's slices and B's loop under their instances, on the extraction
+of the sign-off runs of ``afc_loop_b`` and ``afc_top_b``, in both modes at the three
+corners (reports in ``build/checks-b``). It sets ``STEPPING`` to ``b`` as B's sign-off
+configuration does, so the top's bound on the squelch wires is left out and the path
+from the top's squelch register to the loop's integrator enable is timed whole against
+the period. It is the same script as A's, whose failure on the loop's hold (flat-1) is
+recorded in run hold-eco-1; no separate bad case was made for B.

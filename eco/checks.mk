@@ -2,6 +2,7 @@
 #
 #   make gds-xor            B's loop and top against A's, reports in build/checks/gds-xor/LEVEL.txt
 #   make gds-xor-selftest   A against itself and against copies of A with one fault each
+#   make flat-timing-b      flat timing of B's loop and of the top with B's loop, reports in build/checks-b
 #
 # XOR_A_LEVEL and XOR_B_LEVEL name other GDS files to compare.
 
@@ -57,3 +58,21 @@ $(addprefix gds-xor-selftest-,$(XOR_LEVELS)): gds-xor-selftest-%:
 	rm -f $(XOR_SELFTEST)/$*/*.gds; \
 	if [ -n "$$failed" ]; then echo "gds-xor-selftest-$*: wrong verdict on:$$failed"; exit 1; fi; \
 	echo "gds-xor-selftest-$*: every case as expected"
+
+# Flat timing of stepping B
+# The project's flat timing check on B's layouts: B's loop alone, and the top
+# flat with A's slices and B's loop under their instances, on sign-off's
+# extraction of afc_loop_b and afc_top_b. STEPPING=b leaves the top's squelch
+# wire bound out, as B's sign-off configuration does, so that the squelch path
+# is timed end to end against the period. Reports in build/checks-b.
+FLAT_B_OUT ?= $(PROJECT_ROOT)/build/checks-b
+FLAT_B_LOOP = $(PROJECT_ROOT)/build/flow/afc_loop/results/asap7/afc_loop/b
+.PHONY: flat-timing-b
+flat-timing-b:
+	@for file in $(FLAT_B_LOOP)/6_final.v $(PROJECT_ROOT)/build/signoff/afc_loop_b/parasitics/SS.spef \
+	  $(PROJECT_ROOT)/build/signoff/afc_top_b/parasitics/SS.spef; do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; done
+	STEPPING=b $(MAKE) --no-print-directory -k -f $(PROJECT_ROOT)/Makefile flat-timing-afc_loop flat-timing-afc_top \
+	  CHECK_OUT=$(FLAT_B_OUT) FINAL_NETLIST_afc_loop=$(FLAT_B_LOOP)/6_final.v \
+	  SPEF_DIR_afc_loop=$(PROJECT_ROOT)/build/signoff/afc_loop_b/parasitics \
+	  SPEF_DIR_afc_top=$(PROJECT_ROOT)/build/signoff/afc_top_b/parasitics

@@ -63,6 +63,10 @@ foreach entry $partitions {
 # The constraints pick the SRAM derates by the corner's role.
 set ::clock_tree_built 1
 set ::SIGNOFF_ROLE $corner
+# Stepping B's runs set STEPPING, as its sign-off configuration does
+if { [info exists ::env(STEPPING)] && $::env(STEPPING) ne "" } {
+  set ::STEPPING $::env(STEPPING)
+}
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 

@@ -308,8 +308,75 @@ a row covers three levels, its figures are given as slice / loop / top.
      - n/a
      - n/a
      - n/a
+   * - release-1
+     - 35d3cc1
+     - afc_slice
+     - make signoff --release from a clean checkout, SIGNOFF PASS
+     - +93.5
+     - 0
+     - +11.1
+     - none
+     - 0
+     - 30,015 (with taps)
+     - 4,957
+   * - release-1
+     - 35d3cc1
+     - afc_loop
+     - make signoff --release from a clean checkout, SIGNOFF PASS
+     - +53.2
+     - 0
+     - +12.1
+     - none
+     - 0
+     - 14,020 (with taps)
+     - 2,252
+   * - release-1
+     - 35d3cc1
+     - afc_loop_b
+     - make signoff --release from a clean checkout, SIGNOFF PASS
+     - +31.5
+     - 0
+     - +12.2
+     - none
+     - 0
+     - 14,020 (0 added, moved or resized)
+     - 2,252
+   * - release-1
+     - 35d3cc1
+     - afc_top
+     - make signoff --release from a clean checkout, SIGNOFF PASS
+     - +31.4
+     - 0
+     - +4.3
+     - none
+     - 0
+     - 10,227
+     - 1,361
+   * - release-1
+     - 35d3cc1
+     - afc_top_b
+     - make signoff --release from a clean checkout, SIGNOFF PASS
+     - +31.4
+     - 0
+     - +4.3
+     - none
+     - 0
+     - 10,227
+     - 1,361
+   * - release-1
+     - 565c3b1
+     - afc_loop_b and afc_top flat with B's loop
+     - project's flat timing of B on release-1's layouts, 2 modes x 3 corners
+     - +26.9 (loop alone +31.3)
+     - 0
+     - +8.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records: ``sizing.rst`` (synth-1, sizing-48 and the choice of USERS),
 ``place-1.rst``, ``place-2.rst``, ``route-4.rst``, ``route-7.rst``, ``signoff-1.rst``
-(with flat-1 and the scan and reset runs), ``hold-eco-1.rst`` and ``signoff-2.rst`` (with
-signoff-2b, the second run of B's top, and the hand-off views).
+(with flat-1 and the scan and reset runs), ``hold-eco-1.rst``, ``signoff-2.rst`` (with
+signoff-2b, the second run of B's top, and the hand-off views) and ``release-1.rst``
+(the release runs of A and B).

@@ -202,4 +202,5 @@ Not run
 
 The release runs (``signoff run --release``) were not made. ``make signoff`` as a
 whole has not yet ended with every step passing in one go, since B's top passed only
-in the second run of its configuration.
+in the second run of its configuration. Both were done later, in run release-1
+(``release-1.rst``).

@@ -173,3 +173,40 @@ layouts, and ``make handoff-check`` (each stepping) loaded each set into fresh t
 sessions, the block's views and its netlist with SPEF, in both modes at three
 corners: every session met. The least hold is +0.80 ps at ``smp_pin_data[2]`` (fast)
 under the hand-off SDC's plain numbers, as in signoff-2.
+
+DRC review draws
+----------------
+
+After the release, ``signoff run CONFIG --only drc --seed N --out build/review/...``
+drew other windows of the same layouts (run on release-1's clone, with commit 565c3b1's
+files, which change no layout input). Each draw judges as many windows as the release
+run, and draws may overlap, so the windows covered in all are not counted here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draws (seeds)
+     - windows a draw
+     - markers judged
+   * - afc_slice
+     - 2, 3, 4
+     - 36 of 170
+     - 0 in each
+   * - afc_loop
+     - 2, 3, 4
+     - 36 of 168
+     - 0 in each
+   * - afc_loop_b
+     - 2, 3, 4, 5
+     - 36 of 168
+     - 0 in each
+   * - afc_top
+     - 2, 3, 4
+     - 194 of 968
+     - 0 in each
+
+``afc_top_b`` was not drawn again: its GDS differs from ``afc_top``'s only inside the
+loop's cell (GDS XOR), and that cell is drawn at its own level as ``afc_loop_b``.
+Whether any draw holds the windows of B's rerouted nets was not looked at; the ECO
+script's router check on those nets reported no violation.

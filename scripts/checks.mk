@@ -5,6 +5,7 @@
 #   make check-utilization        cells, taps and macros over the core
 #   make check-channels           the top's channels
 #   make check-spares             spare clusters of each level
+#   make check-hold-cells         hold cells of each level by chain end, and the block's sum
 #   make check-clock-slew         clock-pin slew at every mode and corner
 #   make flat-timing              setup and hold at every mode and corner, the top flat
 #   make check-b-enables          setup slack at the loop's enables that the B stepping rewires
@@ -38,6 +39,9 @@ UTILIZATION_LIMIT_afc_loop ?= 54
 CHANNEL_LIMIT ?= 10
 SPARE_SHARE ?= 2
 SPARE_REACH ?= 20
+HOLD_CELL_LIMIT ?= 5000
+HOLD_CELL_SCAN_LIMIT ?= 1000
+SLICE_COUNT = 4
 
 # Inputs of each level
 final_results = $(CHECK_FLOW)/$(1)/results/asap7/$(1)/base
@@ -71,7 +75,7 @@ check_libs = $(foreach vt,$(CHECK_VTS),$(addprefix $(CHECK_PLATFORM)/lib/NLDM/as
   $(foreach ram,$(CHECK_SRAMS),$(CHECK_PLATFORM)/lib/NLDM/$(ram).lib)
 
 .PHONY: signoff-scripts check-scripts-selftest check-slvt check-utilization check-channels check-spares \
-  check-clock-slew flat-timing
+  check-clock-slew flat-timing check-hold-cells
 
 # SLVT share; the top is counted alone and flat with its partitions
 check-slvt: $(addprefix check-slvt-,$(CHECK_LEVELS))
@@ -96,6 +100,16 @@ check-spares: $(addprefix check-spares-,$(CHECK_LEVELS))
 $(addprefix check-spares-,$(CHECK_LEVELS)): check-spares-%:
 	python3 $(CHECKS_DIR)/check_spares.py $(FINAL_DEF_$*) --share $(SPARE_SHARE) --reach $(SPARE_REACH) \
 	  --lef $(lefs_$*)
+
+# Hold cells by where their chains end, each level, and the block's sum with the
+# slices counted four times
+check-hold-cells: $(addprefix check-hold-cells-,$(CHECK_LEVELS))
+	python3 $(CHECKS_DIR)/hold_cells.py --limit $(HOLD_CELL_LIMIT) --scan-limit $(HOLD_CELL_SCAN_LIMIT) \
+	  --block $(SLICE_COUNT):$(CHECK_OUT)/hold-cells/afc_slice.json 1:$(CHECK_OUT)/hold-cells/afc_loop.json \
+	  1:$(CHECK_OUT)/hold-cells/afc_top.json
+$(addprefix check-hold-cells-,$(CHECK_LEVELS)): check-hold-cells-%:
+	mkdir -p $(CHECK_OUT)/hold-cells
+	python3 $(CHECKS_DIR)/hold_cells.py $(FINAL_DEF_$*) --lef $(lefs_$*) --json $(CHECK_OUT)/hold-cells/$*.json
 
 # Timing runs, one session for each level, mode and corner. A partition runs
 # alone; the top reads every partition's netlist and extraction under each of
@@ -141,8 +155,8 @@ endef
 $(foreach check,$(TIMING_CHECKS),$(foreach level,$(CHECK_LEVELS),$(eval $(call TIMING_GROUP,$(check),$(level)))))
 
 # Every check, carrying on past a failure
-SIGNOFF_SCRIPT_CHECKS = check-slvt check-utilization check-channels check-spares check-clock-slew flat-timing \
-  check-b-enables
+SIGNOFF_SCRIPT_CHECKS = check-slvt check-utilization check-channels check-spares check-hold-cells \
+  check-clock-slew flat-timing check-b-enables
 signoff-scripts:
 	@failed=""; \
 	for check in $(SIGNOFF_SCRIPT_CHECKS); do \

@@ -235,6 +235,34 @@ def geometry_cases(run, lefs):
     run.expect("channels-overlap", channels + [run.path("channels_overlap.def"), "--lef"] + all_lefs, 1,
                "between u_a and u_b OVERLAP")
 
+    # Hold cells: a chain of two to a scan input, one to a data input, one to a
+    # port and a cell input at once
+    hold_cells = [("f1", cell("SDFHx1"), 1, 1), ("f2", cell("SDFHx1"), 4, 1), ("g", cell("NAND2x1"), 8, 1),
+                  ("hold0", cell("BUFx2"), 10, 1), ("hold1", cell("HB1xp67"), 11, 1),
+                  ("hold2", cell("BUFx2"), 12, 1), ("hold3", cell("BUFx4"), 13, 1)]
+    hold_nets = [("a", [("f1", "QN"), ("hold0", "A"), ("hold2", "A"), ("hold3", "A")], "SIGNAL"),
+                 ("b", [("hold0", "Y"), ("hold1", "A")], "SIGNAL"),
+                 ("c", [("hold1", "Y"), ("f2", "SI")], "SIGNAL"),
+                 ("d", [("hold2", "Y"), ("f2", "D")], "SIGNAL"),
+                 ("e", [("hold3", "Y"), ("PIN", "out"), ("g", "A")], "SIGNAL")]
+    write_def(run.path("hold_good.def"), "level", row, hold_cells, hold_nets)
+    write_def(run.path("hold_not_buffer.def"), "level", row,
+              hold_cells + [("hold9", cell("NAND2x1"), 15, 1)], hold_nets)
+    write_def(run.path("hold_unknown.def"), "level", row, hold_cells,
+              hold_nets + [("z", [("hold3", "Y"), ("ghost", "A")], "SIGNAL")])
+    with open(run.path("hold_good.def")) as stream:
+        run.path("hold_unparsed.def", stream.read().replace("- hold2 BUFx2_ASAP7_75t_L", "- hold2"))
+    hold = python + [os.path.join(SCRIPTS, "hold_cells.py")]
+    run.expect("hold-cells-good", hold + [run.path("hold_good.def"), "--lef"] + all_lefs, 0,
+               ["4 hold cells; scan 2, data 1, sram 0, port 0, other 0, mixed 1; 1 feed another hold cell",
+                "chains (a chain's last cell drives no hold cell): 3; scan 1, data 1"])
+    run.expect("hold-cells-not-buffer", hold + [run.path("hold_not_buffer.def"), "--lef"] + all_lefs, 1,
+               "hold9 is a NAND2x1_ASAP7_75t_L, not a buffer")
+    run.expect("hold-cells-unknown-cell", hold + [run.path("hold_unknown.def"), "--lef"] + all_lefs, 1,
+               "connects ghost, which is not a component")
+    run.expect("hold-cells-unparsed", hold + [run.path("hold_unparsed.def"), "--lef"] + all_lefs, 1,
+               "hold-cells: FAIL")
+
     # Spares: one cluster at (10, 10) among ten cells; each fault alone
     wide = [(0, 0, 1111, 111)]
     def spare_layout(name, cells=None, drop=(), extra_nets=(), clock_use="CLOCK", rewire=None):

@@ -11,6 +11,8 @@ SYNTH_EXE ?= gatesyn
 EQUIV_EXE ?= eqcheck
 SIM_EXE ?= poppy
 PNR_EXE ?= $(shell command -v laypnr)
+# The router's own commands and options, for the layout flow's hooks
+export ROUTER_TCL := $(TOOLS_DIR)/router.tcl
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 THREADS ?= 4

@@ -15,7 +15,8 @@ PARTITIONS = afc_slice afc_loop
 PLACE_SCRIPTS = floorplan_util.tcl pdn_block.tcl keep_registers.tcl spares.tcl scan_insert.tcl scan_stitch.tcl place_repair.tcl
 
 # The platform sets its own list after the design's, so it goes on the command line.
-# DFFHQx4 has no scan twin, and the HB delay cells stay out until hold repair.
+# DFFHQx4 has no scan twin, and the HB delay cells stay out until hold repair
+# (HOLD_DELAY_CELLS in common/back_end.mk).
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFL* DFFHQx4* DFFASRHQN*
 
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
@@ -115,14 +116,11 @@ $(foreach level,$(LEVELS),$(foreach stage,3_1_place_gp_skip_io 3_place,$(eval $(
 # Clock tree, routing and the final layout of each level. The stock flow
 # does not see our hooks, so a changed hook clears its stage and the later ones.
 # Routing ends with the hold ECO on the routed layout, whose database then
-# stands for the routed one.
-CTS_SCRIPTS = back_end.mk cts_pre.tcl cts_post.tcl
+# stands for the routed one. Hold repair takes the router's own options from
+# ROUTER_TCL, which the tools' make include names.
+CTS_SCRIPTS = back_end.mk cts_pre.tcl cts_post.tcl scan_order.tcl
 GRT_SCRIPTS = grt_pre.tcl
-ROUTE_SCRIPTS = route_pre.tcl hold_eco.tcl
-
-# Hold ECO margin (ps): the flat check reads the partitions from another
-# extraction, a few ps apart from the flow's own
-HOLD_ECO_MARGIN = 5
+ROUTE_SCRIPTS = route_pre.tcl hold_eco.tcl back_end.mk
 
 define BACK_END_RULES
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
@@ -131,21 +129,21 @@ $(1)-grt: $(call results,$(1))/5_1_grt.odb
 $(1)-route: $(call results,$(1))/5_route.odb
 $(1)-final: $(call results,$(1))/6_final.def $(call results,$(1))/6_final.gds
 
-$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(addprefix $(FLOW_DIR)/common/,$(CTS_SCRIPTS))
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(addprefix $(FLOW_DIR)/common/,$(CTS_SCRIPTS)) $(ROUTER_TCL)
 	rm -f $$(dir $$@)/4_* $$(dir $$@)/5_* $$(dir $$@)/6_*
 	$(call orfs,$(1)) cts
 
-$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(addprefix $(FLOW_DIR)/common/,$(GRT_SCRIPTS))
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(addprefix $(FLOW_DIR)/common/,$(GRT_SCRIPTS)) $(ROUTER_TCL)
 	rm -f $$(dir $$@)/5_* $$(dir $$@)/6_*
 	$(call orfs,$(1)) grt
 
-$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb $(addprefix $(FLOW_DIR)/common/,$(ROUTE_SCRIPTS))
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb $(addprefix $(FLOW_DIR)/common/,$(ROUTE_SCRIPTS)) $(ROUTER_TCL)
 	rm -f $$(dir $$@)/5_2_* $$(dir $$@)/5_3_* $$(dir $$@)/5_4_* $$(dir $$@)/5_route.* $$(dir $$@)/6_*
 	$(call orfs,$(1)) route
 	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco_func \
-	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_MODE=func HOLD_ECO_INPUT=5_3_fillcell.odb HOLD_ECO_OUTPUT=5_4_hold_eco_func.odb
+	  HOLD_ECO_MODE=func HOLD_ECO_INPUT=5_3_fillcell.odb HOLD_ECO_OUTPUT=5_4_hold_eco_func.odb
 	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco_shift \
-	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_MODE=shift HOLD_ECO_INPUT=5_4_hold_eco_func.odb HOLD_ECO_OUTPUT=5_4_hold_eco.odb
+	  HOLD_ECO_MODE=shift HOLD_ECO_INPUT=5_4_hold_eco_func.odb HOLD_ECO_OUTPUT=5_4_hold_eco.odb
 	cp $$(dir $$@)/5_4_hold_eco.odb $$@
 
 $(call results,$(1))/6_final.def $(call results,$(1))/6_final.gds &: $(call results,$(1))/5_route.odb

@@ -114,7 +114,7 @@ reason = "read data stays still while the acknowledge is high and is read only b
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
+reason = "flops are swapped for scan flops after the floorplan, and the chains are stitched after global placement and again in the order of the clock tree once it stands"
 
 # Structure
 [[allow]]

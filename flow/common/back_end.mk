@@ -10,8 +10,39 @@ export POST_CTS_TCL = $(FLOW_DIR)/common/cts_post.tcl
 export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -max_skew 25 -max_slew 45
 
 # Repair margins at both corners (ps)
+# Functional paths keep 15 ps of hold margin. Paths into the scan inputs,
+# which only shift uses, are repaired in a pass of their own with 5 ps: on
+# the layouts of release 1.0, the hold slack at the scan inputs under
+# sign-off's extraction stood against the flow's estimate after the clock
+# tree at a median of -0.5 ps, a 1st percentile of -5.2 ps (slice) and
+# -7.2 ps (loop), and a worst of -19.4 and -16.7 ps, over 6,701 and 2,749
+# scan inputs (runs/hold-cells-1.rst). Those that then fall under its margin
+# are taken by the hold ECO after routing, which times each mode on the
+# routed layout's own extraction.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+export SHIFT_HOLD_SLACK_MARGIN = 5
+
+# Power recovery at the start of the global routing stage (grt_pre.tcl), in
+# percent of the paths with slack over the setup margin: on the loop of trial
+# hold-6 it took the flow's power estimate (no workload) from 45.7 to 42.4 mW
+# and 28 of 90 SDFHx4 flops down a size, for no loss of worst setup slack
+# (runs/hold-cells-1.rst). The stock flow's own step, at global routing,
+# reports power in a way that fails with two corners loaded, and its
+# variable stays 0.
+export POWER_RECOVERY = 100
+
+# The kit's delay cells, which hold repair may use where a long delay is
+# needed; they stay out of every other repair
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Margin of the hold ECO after routing (ps), which pads only the ends under
+# it. Sign-off extracts the layout on its own, and on the
+# layouts of release 1.0 its hold slack stood below the flow's extraction by
+# up to 7.2 ps (slice), 2.3 ps (loop) and 5.3 ps (top) over the ends under
+# 40 ps, with a 1st percentile of 2.5, 1.4 and 3.6 ps (runs/hold-cells-1.rst).
+# The targets ask for 5 ps at sign-off, so the ECO aims at 10.
+export HOLD_ECO_MARGIN = 10
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M5

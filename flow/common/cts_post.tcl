@@ -102,13 +102,59 @@ set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Shift paths get hold repair only with scan_en free. Its own paths to the
-# flops are constant in every mode that sign-off times, so they are not timed.
+estimate_parasitics -placement
+
+# Scan chains in the order of the tree (scan_order.tcl); its reports go
+# beside the stage's, for the chains as stitched and as reordered
+source $::env(FLOW_DIR)/common/scan_order.tcl
+scan_order::run $::env(REPORTS_DIR)
+estimate_parasitics -placement
+
+# Hold repair pads only the ends that miss its margin (the router's hook,
+# ROUTER_TCL): left to itself it also pads ends that meet it
+source $::env(ROUTER_TCL)
+pad_missed_holds_only
+
+# Setup and functional hold with scan_en free, as the flow's repairs have
+# always run: the router's timer holds the inputs of a full adder or an XNOR
+# to switch together where scan_en is a constant, which made the loop's
+# adder paths 12 ps slower at the clock tree stage of trial hold-2 and set
+# setup repair resizing 734 cells that sign-off did not need. Sign-off and the
+# hold ECO time each mode with scan_en held. Its own paths to the flops are
+# constant in every mode that sign-off times, so they are not timed. The kit's
+# delay cells may stand in for a chain of buffers in hold repair.
+#
+# The scan flop keeps its checks at the scan input whatever scan_en is, so the
+# scan inputs are taken out of the functional hold pass, with its 15 ps, and
+# given to a shift pass with scan_en at 1 and the shift margin. This exception
+# lives only in the flow's own constraints; sign-off and the hold ECO time the
+# scan inputs in both modes.
+set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+set scan_inputs [get_pins -hierarchical */SI]
+set test_controls [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+set_false_path -hold -to $scan_inputs
+repair_timing_helper -setup
 
-estimate_parasitics -placement
-repair_timing_helper
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+
+# Shift: hold only; setup in shift runs at a tenth of the functional rate
+unset_path_exceptions -hold -to $scan_inputs
+set_case_analysis 1 $test_controls
+repair_hold_missed $::env(SHIFT_HOLD_SLACK_MARGIN)
+scan_order::report_after_repair $::env(REPORTS_DIR)
+set_case_analysis 0 $test_controls
+unset_case_analysis [get_ports scan_en]
+set_dont_use $delay_cells
+
+# The later stages repair under the constraints written here, with the
+# flow's margin, which would pad the scan inputs again: they keep them out,
+# and the hold ECO after routing takes each mode under its own constraints,
+# scan inputs included, on the routed layout's extraction.
+set_false_path -hold -to $scan_inputs
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

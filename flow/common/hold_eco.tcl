@@ -6,10 +6,12 @@
 # scan enable is held, as in each mode's own constraints, and not under the
 # flow's single set of constraints, which leaves it free. This stage therefore
 # times the routed layout on its own extraction under one mode's constraints,
-# pads what falls under HOLD_ECO_MARGIN with delay cells or sizing on the data
-# side, and routes the changed nets again. The clock tree is left as it is.
+# pads the ends that fall under HOLD_ECO_MARGIN, and only those, with delay
+# cells or sizing on the data side, and routes the changed nets again (the
+# router's hook, ROUTER_TCL). The clock tree is left as it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ROUTER_TCL)
 set mode $::env(HOLD_ECO_MODE)
 set stem 5_4_hold_eco_$mode
 file copy -force $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)_$mode.sdc $::env(RESULTS_DIR)/$stem.sdc
@@ -87,8 +89,8 @@ if { $repaired } {
   # Delay cells and sizing on the data side only. The rows were filled before
   # routing, so the fillers make room first.
   remove_fillers
-  repair_routed_timing -hold_margin $margin -skip_design -skip_layers -skip_antennas \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] -rounds 2
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  repair_routed_hold $margin
   extract ${stem}_after
 }
 set after [slacks after]
@@ -133,7 +135,7 @@ if { $repaired } {
   detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 0
 }
 check_placement
-set faults [check_wiring]
+set faults [wiring_faults]
 if { $faults > 0 } {
   utl::error FLW 962 "$faults wiring faults after the hold ECO."
 }

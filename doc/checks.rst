@@ -3,8 +3,8 @@ Lishui-AFC layout checks
 
 These checks hold each level's final layout to the targets of the specification that
 the sign-off command does not judge in our terms: the SLVT share, utilization, the top's
-channels, the spare cells for the B stepping, clock-pin slew, and timing flat across
-the partitions. Each is a script that reads the final layout of a level, prints its
+channels, the spare cells for the B stepping, the hold cells, clock-pin slew, and timing
+flat across the partitions. Each is a script that reads the final layout of a level, prints its
 figures and exits with 0 when the target is met, 1 when it is missed, and 2 when an
 input is missing or can't be read. A check that can't run therefore fails.
 
@@ -28,6 +28,8 @@ past a failure and names the checks that failed. Each check also has its own tar
      - channel widths of the top
    * - ``check-spares``
      - spare clusters of each level
+   * - ``check-hold-cells``
+     - hold cells of each level by where their chains end, and the block's sum
    * - ``check-clock-slew``
      - clock-pin slew of each level in both modes at the slow, fast and typical corners
    * - ``flat-timing``
@@ -128,6 +130,22 @@ flop's CLK must be on a net that the DEF marks as a clock net. No spare output m
 drive anything but the pair's B1, and a spare tie may drive only spare inputs. Which
 flop is on which clock, and whether a spare will meet timing once used, are left to the
 stepping's own checks.
+
+Hold cells
+----------
+
+``hold_cells.py`` reads a level's final DEF and takes every cell that the router's hold
+repair added: its instance name is ``hold`` and a number, and it must be a buffer or a
+delay cell (one input, one output), or the check fails. From each, it follows the
+output forward through further hold cells to the pins where the chain ends and counts
+the cell by their kind: a flop's scan input (SI), a flop's data input (D), an SRAM pin,
+a port of the level or a pin of a partition, any other cell input, or several kinds.
+It also counts chains by their last cell and the cells of each master, and writes the
+counts to ``build/checks/hold-cells/LEVEL.json``. ``check-hold-cells`` then adds the
+levels up, the slice four times, and holds the block to at most 5,000 hold cells, 1,000
+of them at scan inputs (specification, section Sizes and margins). A DEF that can't be
+read in full, a net that names a cell the DEF does not place, or a pin the cell does not
+have fails the check.
 
 Clock-pin slew
 --------------

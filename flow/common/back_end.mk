@@ -23,15 +23,6 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 export SHIFT_HOLD_SLACK_MARGIN = 5
 
-# Power recovery at the start of the global routing stage (grt_pre.tcl), in
-# percent of the paths with slack over the setup margin: on the loop of trial
-# hold-6 it took the flow's power estimate (no workload) from 45.7 to 42.4 mW
-# and 28 of 90 SDFHx4 flops down a size, for no loss of worst setup slack
-# (runs/hold-cells-1.rst). The stock flow's own step, at global routing,
-# reports power in a way that fails with two corners loaded, and its
-# variable stays 0.
-export POWER_RECOVERY = 100
-
 # The kit's delay cells, which hold repair may use where a long delay is
 # needed; they stay out of every other repair
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

@@ -17,17 +17,3 @@ utl::info FLW 960 "[llength $clock_nets] clock nets routed on $::env(MIN_CLK_ROU
 # The stage's repair pads only the ends that miss the hold margin (the
 # router's hook, ROUTER_TCL)
 pad_missed_holds_only
-
-
-# Power recovery on the clock tree stage's layout, before global routing:
-# cells on paths with more setup slack than the margin are sized down or given
-# another threshold voltage; logic and pins stay as they are. Called inside
-# the clock tree stage, after its repairs, it took every step back (trials
-# hold-6 and hold-7); on the stage's database as loaded here it works. The
-# stage's repair on global routes then takes the few functional ends that fall
-# under the hold margin, and the hold ECO after routing the scan inputs.
-estimate_parasitics -placement
-log_cmd repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -skip_pin_swap -verbose
-detailed_placement
-check_placement -verbose

@@ -76,8 +76,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 export DONT_BUFFER_PORTS = 1
 # These meet logic or a partition's pin at once and get a buffer each. Which
 # scan inputs reach a partition's pin with no repeater depends on the placement,
-# so every one of them gets its buffer.
-export PORT_BUFFERS = core_rst_n ring_rst_n $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11,scan_in[$(chain)])
+# so every one of them gets its buffer, and so does every scan output: in 1.0
+# hold cells stood in front of them, and without those scan_out[0] met its
+# slice's pin directly (trial hold-9).
+export PORT_BUFFERS = core_rst_n ring_rst_n $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11,scan_in[$(chain)] scan_out[$(chain)])
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -4,7 +4,7 @@
 # sized buffers down to the hold cells.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Inputs that meet logic straight from the port get a buffer at their pin
+# Ports that meet logic straight from their pin get a buffer there
 if { [info exists ::env(PORT_BUFFERS)] } {
   set block [ord::get_db_block]
   foreach port $::env(PORT_BUFFERS) {

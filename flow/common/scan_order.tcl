@@ -281,8 +281,17 @@ namespace eval scan_order {
     }
     lassign $tail kind object
     if { [$object getNet] ne $previous } {
+      # A port buffer in front of scan_out is dont_touch
+      set owner [expr { $kind eq "iterm" ? [$object getInst] : "" }]
+      set protected [expr { $owner ne "" && [$owner isDoNotTouch] }]
+      if { $protected } {
+        $owner setDoNotTouch 0
+      }
       $object disconnect
       $object connect $previous
+      if { $protected } {
+        $owner setDoNotTouch 1
+      }
     }
   }
 

@@ -374,9 +374,54 @@ a row covers three levels, its figures are given as slice / loop / top.
      - n/a
      - n/a
      - n/a
+   * - hold-1
+     - working tree on 034461d (see hold-cells-1.rst)
+     - afc_slice / afc_loop / afc_top
+     - routed from release-1's placements; sign-off slack, electrical and equivalence at the partitions
+     - +100.9 / +32.4 / n/a
+     - 0
+     - +5.7 / +8.5 / n/a
+     - none
+     - 0
+     - hold cells 462 / 418 / 1,682
+     - n/a
+   * - hold-2
+     - working tree, hold-1 with repair of missed ends only and the ECO at 10 ps
+     - afc_slice / afc_loop / afc_top
+     - routed; sign-off slack, electrical, power and IR at the partitions
+     - +98.4 / +31.3 / n/a
+     - 0
+     - +7.1 / +9.7 / n/a
+     - none
+     - 0
+     - hold cells 400 / 204 / 802
+     - n/a
+   * - hold-6
+     - working tree, slice core 322.380 um
+     - afc_slice / afc_loop
+     - routed; sign-off slack, electrical, equivalence, power at both
+     - +62.8 / +30.6
+     - 0
+     - +9.2 / +9.6
+     - none
+     - 0
+     - hold cells 358 / 222 / 508
+     - n/a
+   * - hold-10
+     - fbff827
+     - afc_slice / afc_loop / afc_top (and B)
+     - routed; sign-off placement, routing, slack, electrical and clocks at all five configurations, recorded
+     - +90.2 / +29.8 / +60.2 (B +29.8 / +85.4)
+     - 0
+     - +8.2 / +9.3 / +9.8
+     - none
+     - 0
+     - 25,979 / 13,035 / 8,589; hold cells 391 / 220 / 587
+     - 4,647 / 2,171 / 1,207
 
 The records: ``sizing.rst`` (synth-1, sizing-48 and the choice of USERS),
 ``place-1.rst``, ``place-2.rst``, ``route-4.rst``, ``route-7.rst``, ``signoff-1.rst``
 (with flat-1 and the scan and reset runs), ``hold-eco-1.rst``, ``signoff-2.rst`` (with
-signoff-2b, the second run of B's top, and the hand-off views) and ``release-1.rst``
-(the release runs of A and B).
+signoff-2b, the second run of B's top, and the hand-off views), ``release-1.rst``
+(the release runs of A and B), ``hold-cells-1.rst`` (the hold cells of release 1.0 and
+the trials hold-1 to hold-10) and ``release-2.rst`` (release 1.1).

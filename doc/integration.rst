@@ -8,6 +8,26 @@ layouts are merged into its GDS. The block runs on ``core_clk`` at 1.125 GHz and
 at the ports is specified in the Lishui-AFC interface, and the structure and budgets
 in the Lishui-AFC specification.
 
+Release 1.1
+-----------
+
+Release 1.1 (run release-2) is built from the same RTL as release 1.0 and takes out
+most of its hold cells (Lishui-AFC specification, section Sizes and margins). For the
+integrator:
+
+* The outline, the pins, their layers and their positions are those of release 1.0, and
+  so are the supply straps and their feed points.
+* The scan chains are stitched in another order inside each level. Each chain keeps its
+  ports and its length, so the tester's patterns must be generated again from the new
+  netlist, but the shift sequence and its length do not change.
+* Every ``scan_out`` port now has a buffer at its pin, as every ``scan_in`` had.
+* The clock tree of the top came out two levels deeper: ``core_clk`` reaches the top's
+  flops 26 ps (fast) to 44 ps (slow) later than in release 1.0, on average, and the
+  table below gives the new figures. The port budgets count from this insertion, so the
+  SoC's flops on the ports move with it.
+* Hold at the ports under the hand-off SDC is at least +5.6 ps (release 1.0: +0.8 ps).
+* Power and drop figures are those of the section Supply.
+
 Outline and pins
 ----------------
 
@@ -100,8 +120,9 @@ to the clock pin of each partition, whose own tree continues inside. The port bu
 count from the mean insertion delay of the block's flops, so the SoC's flops on these
 ports should be clocked at about that delay. The table gives the insertion from the
 clock pin to the top's own flops (1,346 on ``core_clk``, 143 on ``ring_clk``), measured
-on the final layout of run signoff-2 with its extraction and the constraints' 5%
-derates. The early figures are derated down and the late ones up.
+on the final layout of run release-2 with its extraction and the constraints' 5%
+derates (``make handoff``). The early figures are derated down and the late ones up;
+release 1.0's early and late means follow in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -115,46 +136,47 @@ derates. The early figures are derated down and the late ones up.
      - Latest (ps)
    * - ``core_clk``
      - slow
-     - 325.9
-     - 339.2
-     - 390.9
-     - 400.6
+     - 358.9
+     - 382.8 (339.2)
+     - 441.0 (390.9)
+     - 455.5
    * - ``core_clk``
      - typical
-     - 248.8
-     - 261.6
-     - 300.5
-     - 308.7
+     - 274.5
+     - 294.0 (261.6)
+     - 337.4 (300.5)
+     - 348.5
    * - ``core_clk``
      - fast
-     - 205.2
-     - 217.8
-     - 249.4
-     - 256.8
+     - 226.7
+     - 243.7 (217.8)
+     - 278.7 (249.4)
+     - 288.1
    * - ``ring_clk``
      - slow
-     - 48.9
-     - 49.5
-     - 59.2
-     - 59.8
+     - 49.2
+     - 50.0 (49.5)
+     - 59.9 (59.2)
+     - 60.7
    * - ``ring_clk``
      - typical
-     - 37.6
-     - 38.3
-     - 45.4
-     - 46.2
+     - 37.7
+     - 38.6 (38.3)
+     - 45.7 (45.4)
+     - 46.7
    * - ``ring_clk``
      - fast
      - 31.2
-     - 32.0
-     - 37.6
-     - 38.6
+     - 32.2 (32.0)
+     - 37.8 (37.6)
+     - 39.0
 
 The Liberty view carries the block's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on its clock pins. A timer applies them only to a
 propagated clock, so the block's clocks must be propagated wherever its Liberty view is
-used. With ideal clocks the arcs lack the insertion, and at the slow corner hold at the
-chip outputs reads -314 ps and setup at ``scan_in[8]`` -241 ps.
+used. With ideal clocks the arcs lack the insertion, and on release 1.0's views at the
+slow corner hold at the chip outputs read -314 ps and setup at ``scan_in[8]`` -241 ps
+(not measured again on release 1.1's).
 
 Resets
 ------
@@ -197,9 +219,9 @@ The static drop limit is 3% of the supply per rail. The drops of the top and of 
 partition add, so the specification gives a partition 1.0% and the top 2.0%
 (``signoff/afc_slice.limits.toml``, ``afc_loop.limits.toml`` and
 ``afc_top.limits.toml``), counted from those feed points as ideal sources. Run
-signoff-2 measured 0.782% in the slice, 0.381% in the loop and 1.907% in the top, so the
-worst path from a feed point to a cell is 2.69%. The 3% is taken up inside the block,
-so any drop in the SoC's grid down to the M8 straps comes on top of these figures and
+release-2 measured 0.784% in the slice, 0.381% in the loop and 1.906% in the top
+(release 1.0: 0.782%, 0.381% and 1.907%), so the worst path from a feed point to a cell
+is 2.69%. The 3% is taken up inside the block, so any drop in the SoC's grid down to the M8 straps comes on top of these figures and
 must be budgeted by the SoC.
 
 Routing layers
@@ -332,11 +354,12 @@ files, written by ``handoff/plain_sdc.tcl``, hold plain numbers in its place.
 Each delay counts from the clock edge at the block's clock pin, and is the budget plus
 the mean insertion for an input, or minus it for an output, taking the late mean for a
 ``-max`` delay and the early mean for a ``-min`` delay. For example at the slow corner
-the sample port's ``-max 400`` becomes 400 + 431.0 = 831.0 ps and the chip port's
-``-max 311`` becomes 311 - 431.0 = -120.0 ps. The project's constraints take one flop
-near the mean as their reference instead. At the slow corner, for one port of each
-group, setup and hold slack under the hand-off files differed from those under the
-project's constraints by at most 28 ps.
+the sample port's ``-max 400`` becomes 400 + 441.0 = 841.0 ps and the chip port's
+``-max 311`` becomes 311 - 441.0 = -130.0 ps (release 1.1). The project's constraints
+take one flop near the mean as their reference instead. At the slow corner of release
+1.0, for one port of each group, setup and hold slack under the hand-off files differed
+from those under the project's constraints by at most 28 ps; that comparison was not
+repeated on release 1.1.
 
 ``make handoff-check`` loads every view set into fresh timing sessions. It reads the GDS
 with KLayout and checks its top cell, its outline against the LEF and each partition's

@@ -282,9 +282,10 @@ off each level's placed estimate to get its synthesis target.
      - 110,300
      - 118,000
 
-The spare figures follow from the section Spare cells. Hold buffers are one per SRAM
-input (74 on a 256x64, 138 on a 256x128, 36 on a 64x28), about 2,020 in all, plus about
-70 at the top's partition boundaries. Clock trees are taken at one buffer per 20 flops.
+The spare figures follow from the section Spare cells. Hold buffers were planned at one
+per SRAM input (74 on a 256x64, 138 on a 256x128, 36 on a 64x28), about 2,020 in all,
+plus about 70 at the top's partition boundaries; the measured counts below replace that
+plan. Clock trees are taken at one buffer per 20 flops.
 The flop counts come from the area estimate below (about 8,100 a slice, 3,100 in the
 loop and 1,150 at the top).
 
@@ -304,6 +305,54 @@ to 118,000 in the accepted range. The planned sizes are corrected to the measure
 at 48 users the placed logic (run place-2) is 24,507 a slice, 12,244 for the loop and 6,394
 for the top, 116,666 in all, and the routed slice holds 28,952 cells with its tree and
 hold buffers (run route-4).
+
+Hold cells, as measured
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold cells are counted on the final layouts by ``make check-hold-cells``, each by where
+its chain ends (section Hold cells of the layout checks). Release 1.0 held 20,677, three
+quarters of them at scan inputs: the chains were stitched by location before the clock
+tree, so consecutive flops often sat on different leaves, and the derates on the part of
+the two clock paths that they did not share fell on a scan input with no logic in front
+of it, which the flow padded to 15 ps like any functional path (``runs/hold-cells-1.rst``).
+Release 1.1 stitches the chains again once the tree stands, leaf by leaf, repairs the
+scan inputs in a shift pass of their own at 5 ps, lets hold repair use the kit's delay
+cells and pad only the ends that miss its margin, and ends with a hold ECO at 10 ps on
+the routed layout's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0 (run release-1)
+     - Release 1.1 (run release-2)
+     - at scan inputs, 1.0 / 1.1
+   * - ``afc_slice``, each
+     - 4,311
+     - 391
+     - 3,774 / 59
+   * - ``afc_loop``
+     - 1,194
+     - 220
+     - 632 / 15
+   * - ``afc_top``
+     - 2,239
+     - 587
+     - 335 / 16
+   * - block
+     - 20,677
+     - 2,371
+     - 16,063 / 267
+
+The block holds at most 5,000 hold cells, at most 1,000 of them at scan inputs. The
+SRAMs did not take a hold cell on nearly every input, as the section SRAM paths
+expected: 69 chains of hold cells ended at a slice's 368 SRAM inputs and 175 at the
+loop's 552 in release 1.0, and 52 and 97 in release 1.1.
+
+With taps, spares, trees and hold cells the block places 125,540 cells in release 1.1
+(4 x 25,979 + 13,035 + 8,589), against 144,307 in release 1.0 and the plan's 118,000.
+The remaining 6.4% comes from ``USERS`` = 48, the least that the plan accepts, and the
+top's channel buffers; the planned sizes are the measured ones.
 
 Areas use 0.36 um2 for a scan flop and 0.10 um2 for any other cell until the first
 synthesis replaces them. Utilization is standard cells, taps and spares plus macros,
@@ -353,7 +402,10 @@ allowed for the tree, hold buffers and repair: 17.4% in the slice and 15.2% in t
 measured growths and the spares, which gives a slice core of 335.016 x 46.17 um, a loop
 core of 74.034 x 199.80 um and a die of 432.216 x 212.22 um (run route-7). That is 5%
 wider and 3.5% taller than the plan's outline, still about 2:1. The routed utilization
-is 51.7% in the slice and 53.6% in the loop.
+is 51.7% in the slice and 53.6% in the loop. Release 1.1 keeps these outlines: without
+most of the hold cells the slice stands at 49.8%, and a slice narrowed back to 52%
+(322.380 um, trial hold-6) drew 0.036 mW more than release 1.0's and lost 31 ps of
+setup, so it was not taken.
 
 Floorplan
 ---------
@@ -479,7 +531,10 @@ holds no logic before its register, so after 30 ps of flop setup it has about
 862 - 59 - 70 = 733 ps for the request logic and the wire. The slice's request choice and
 the loop's write-data merge are the longest of these. At the fast corner a flop's clock
 to output is about 32 ps, short of the 58 ps that hold and its uncertainty ask for, so
-nearly all SRAM inputs get a hold buffer.
+we expected nearly every SRAM input to need a hold buffer. The layouts show otherwise:
+the wire and the request logic in front of most inputs are enough, and hold cells stand
+at 52 of a slice's 368 SRAM inputs and 97 of the loop's 552 (run release-2; section
+Sizes and margins).
 
 Ports
 ~~~~~
@@ -792,15 +847,15 @@ specification's limits hold as a goal on ``die_area_um2`` at each level:
    * - Level
      - Core (um)
      - Die (um)
-     - Utilization, routed (run signoff-2)
+     - Utilization, routed (runs release-1 and release-2)
    * - ``afc_slice``
      - 335.016 x 46.170
      - 336.096 x 47.250
-     - 51.8% (target 52%)
+     - 51.8% in 1.0, 49.8% in 1.1 (target at most 52%)
    * - ``afc_loop``
      - 74.034 x 199.800
      - 75.114 x 200.880
-     - 53.6% (target 54%)
+     - 53.6% in 1.0, 53.0% in 1.1 (target at most 54%)
    * - ``afc_top``
      - 431.136 x 211.140
      - 432.216 x 212.220

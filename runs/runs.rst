@@ -418,6 +418,72 @@ a row covers three levels, its figures are given as slice / loop / top.
      - 0
      - 25,979 / 13,035 / 8,589; hold cells 391 / 220 / 587
      - 4,647 / 2,171 / 1,207
+   * - release-2
+     - 17c38d0
+     - afc_slice
+     - make signoff --release from a clean checkout, SIGNOFF PASS (release 1.1)
+     - +90.2
+     - 0
+     - +8.2
+     - none
+     - 0
+     - 25,979
+     - 4,647
+   * - release-2
+     - 17c38d0
+     - afc_loop
+     - make signoff --release from a clean checkout, SIGNOFF PASS (release 1.1)
+     - +29.8
+     - 0
+     - +9.3
+     - none
+     - 0
+     - 13,035
+     - 2,171
+   * - release-2
+     - 17c38d0
+     - afc_loop_b
+     - make signoff --release from a clean checkout, SIGNOFF PASS (release 1.1)
+     - +29.8
+     - 0
+     - +9.3
+     - none
+     - 0
+     - 13,035 (0 added, moved or resized)
+     - 2,171
+   * - release-2
+     - 17c38d0
+     - afc_top
+     - make signoff --release from a clean checkout, SIGNOFF PASS (release 1.1)
+     - +60.2
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 8,589
+     - 1,207
+   * - release-2
+     - 17c38d0
+     - afc_top_b
+     - make signoff --release from a clean checkout, SIGNOFF PASS (release 1.1)
+     - +85.4
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 8,589
+     - 1,207
+   * - release-2
+     - 17c38d0
+     - afc_loop_b and afc_top flat with B's loop
+     - project's flat timing of B in the same run, 2 modes x 3 corners
+     - +24.8 (loop alone +24.8)
+     - 0
+     - +8.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records: ``sizing.rst`` (synth-1, sizing-48 and the choice of USERS),
 ``place-1.rst``, ``place-2.rst``, ``route-4.rst``, ``route-7.rst``, ``signoff-1.rst``

@@ -151,7 +151,7 @@ as it is.
 What set the count at the top was the repair itself. On the global routes of trial
 hold-1, 66 ends missed the 15 ps margin; the router's hold repair, which by default
 also pads ends that meet the margin to keep slack in hand, added 1,036 cells for
-them, against 55 with that padding off (``-hold_missed_only``), for worst slacks of
+them, against 55 with that padding off (the router's option, ``tools/README.rst``), for worst slacks of
 +15.4 and +15.1 ps (one session, each try taken back before the next).
 
 Trials

@@ -30,7 +30,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 2.4
 
-# Outline at RTL freeze: 75.114 x 200.88 um, 54% utilization
+# Outline at 54% utilization, within half a point, for the cell area that the
+# loop has without scan hold cells: 7,844 um2 of cells, taps, spares and SRAMs
+# over a core 199.80 um high is 73.38 um at 53.5%, a die of 74.46 x 200.88 um
 [[goal]]
 figure = "die_area_um2"
-max = 15089
+max = 14960

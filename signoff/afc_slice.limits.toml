@@ -31,7 +31,9 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x64 = 1.6
 macro_mw.fakeram7_64x28 = 0.3
 
-# Outline at RTL freeze: 336.096 x 47.25 um, 52% utilization
+# Outline at 52% utilization, within half a point, for the cell area that the
+# slice has without scan hold cells: 7,698 um2 of cells, taps, spares and SRAMs
+# over a core 46.17 um high is 323.76 um at 51.5%, a die of 324.84 x 47.25 um
 [[goal]]
 figure = "die_area_um2"
-max = 15881
+max = 15350

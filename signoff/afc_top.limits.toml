@@ -66,7 +66,9 @@ top_supply_layer = "M7"
 figure = "bench_chips_per_kcycle"
 min = 15800
 
-# Outline at RTL freeze: 432.216 x 212.22 um, about 2:1, channels at most 10 um
+# Outline from the partitions' outlines at 52% and 54% utilization (within half
+# a point) and channels of at most 10 um: 10 + 324.84 + 10 + 74.46 + 1 um wide,
+# rounded to sites, by 212.22 um high, about 2:1
 [[goal]]
 figure = "die_area_um2"
-max = 91725
+max = 89250

@@ -29,19 +29,17 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The height matches four slices and the three 4 um gaps between them,
 # 4 x 47.25 + 12 = 201 um of die, or 740 rows (199.8 um) of core. The width
 # follows from the utilization target of 54%, counted as cells, taps, spares
-# and macros over the core on the final layout. The growth from synthesis to
-# the routed layout is the one measured in route-4:
-#   synthesized cells without SRAMs                    1672.8 um2
-#   scan flops, 2749 x 0.0729 more                     +200.4 um2
-#   repair, clock tree and hold buffers (route-4)      +283.0 um2
-#   spares, 57 clusters x 0.977                         +55.7 um2
-#   taps, about 1950 x 0.0292                           +56.9 um2
+# and macros over the core on the final layout, and from the areas of release
+# 1.1's routed loop (run release-2):
+#   cells, with spares, clock tree and hold cells      2171.2 um2
 #   SRAMs, 4 x 1404.48                                +5617.9 um2
-#   core (7886.7 / 0.54) / 199.8 um = 73.10 um
-# We take 1371 sites (74.034 um), which leaves about 0.7% for the spread of
-# hold repair. A margin of 0.54 um (2 rows) all round holds the pins.
-export DIE_AREA = 0 0 75.114 200.880
-export CORE_AREA = 0.540 0.540 74.574 200.340
+#   taps, 1904 over 74.034 um of core, per um           0.7497 um2/um
+#   core w at 53.75%: 0.5375 x 199.8 w = 7789.1 + 0.7497 w, w = 73.04 um
+# We take 1353 sites (73.062 um), a quarter point under the target for the
+# spread of repair between runs. A margin of 0.54 um (2 rows) all round holds
+# the pins.
+export DIE_AREA = 0 0 74.142 200.880
+export CORE_AREA = 0.540 0.540 73.602 200.340
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -62,7 +60,7 @@ export PORT_BUFFERS = cfg_squelch[0] cfg_squelch[1] cfg_squelch[2] cfg_squelch[3
 # Spares: 3 x 19 clusters over the core. Those whose grid point falls on an
 # SRAM go to the nearest rows in the spine.
 export POST_PDN_TCL = $(FLOW_DIR)/common/spares.tcl
-export SPARE_GRID = 0.54 0.54 74.574 200.34 3 19
+export SPARE_GRID = 0.54 0.54 73.602 200.34 3 19
 export SPARE_FLAVOR = L
 export SPARE_CLOCK = core_clk
 

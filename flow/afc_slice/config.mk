@@ -29,19 +29,17 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The height is set by the chip buffers: 42 um plus a 2 um halo above and
 # below, rounded up to 171 rows (46.17 um). The width follows from the
 # utilization target of 52%, counted as cells, taps, spares and macros over
-# the core on the final layout. The growth from synthesis to the routed
-# layout is the one measured in route-4:
-#   synthesized cells without SRAMs                    3622.4 um2
-#   scan flops, 6701 x 0.0729 more                     +488.5 um2
-#   repair, clock tree and hold buffers (route-4)      +714.4 um2
-#   spares, 112 clusters x 0.977                       +109.4 um2
-#   taps, about 2400 x 0.0292                           +70.1 um2
+# the core on the final layout, and from the areas of release 1.1's routed
+# slice (run release-2):
+#   cells, with spares, clock tree and hold cells      4647.2 um2
 #   SRAMs, 4 x 702.24 + 2 x 87.78                     +2984.5 um2
-#   core (7988.8 / 0.52) / 46.17 um = 332.74 um
-# We take 6204 sites (335.016 um), which leaves about 0.4% for the spread of
-# hold repair between runs. A margin of 0.54 um (2 rows) all round holds the pins.
-export DIE_AREA = 0 0 336.096 47.250
-export CORE_AREA = 0.540 0.540 335.556 46.710
+#   taps, 2284 over 335.016 um of core, per um          0.1988 um2/um
+#   core w at 51.75%: 0.5175 x 46.17 w = 7631.7 + 0.1988 w, w = 322.09 um
+# We take 5965 sites (322.11 um), a quarter point under the target, since
+# hold and timing repair move the cell area by about 0.1% between runs. A
+# margin of 0.54 um (2 rows) all round holds the pins.
+export DIE_AREA = 0 0 323.190 47.250
+export CORE_AREA = 0.540 0.540 322.650 46.710
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -52,7 +50,7 @@ export PDN_TCL = $(FLOW_DIR)/common/pdn_block.tcl
 # Spares: 28 x 4 clusters over the core, at most 12 um apart, so every cell
 # has each kind within about 9 um
 export POST_PDN_TCL = $(FLOW_DIR)/common/spares.tcl
-export SPARE_GRID = 0.54 0.54 335.556 46.71 28 4
+export SPARE_GRID = 0.54 0.54 322.65 46.71 28 4
 export SPARE_FLAVOR = L
 export SPARE_CLOCK = core_clk
 

@@ -30,13 +30,13 @@ export ADDITIONAL_LIBS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p)
 # Floorplan
 #
 # The outline follows from the partitions and the channels between them:
-#   width   10 + 336.096 (slice) + 10 + 75.114 (loop) + 1 = 432.21 um
-#   height  10 + 4 x 47.25 (slices) + 3 x 4 (gaps) + 1    = 212.0 um
+#   width   10 + 323.19 (slice) + 10 + 74.142 (loop) + 1 = 418.33 um
+#   height  10 + 4 x 47.25 (slices) + 3 x 4 (gaps) + 1   = 212.0 um
 # The core keeps 0.54 um all round, rounded up to sites and rows, which gives
-# a die of 432.216 x 212.22 um. Partitions keep a 1 um row halo, so the 4 um
-# gaps between strips still hold two rows for clock buffers.
-export DIE_AREA = 0 0 432.216 212.220
-export CORE_AREA = 0.540 0.540 431.676 211.680
+# a die of 418.338 x 212.22 um (1.97:1). Partitions keep a 1 um row halo, so
+# the 4 um gaps between strips still hold two rows for clock buffers.
+export DIE_AREA = 0 0 418.338 212.220
+export CORE_AREA = 0.540 0.540 417.798 211.680
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -49,12 +49,12 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # loop and the three gaps between strips. The other halves hold the boundary
 # register regions.
 export POST_PDN_TCL = $(FLOW_DIR)/common/spares.tcl
-export SPARE_GRID = 0.54 5.0 431.676 9.984 15 1 \
+export SPARE_GRID = 0.54 5.0 417.798 9.984 15 1 \
   0.54 9.984 9.984 211.68 1 7 \
-  351.1 9.984 356.064 211.68 1 7 \
-  9.984 57.234 346.08 61.2 12 1 \
-  9.984 108.45 346.08 112.416 12 1 \
-  9.984 159.666 346.08 163.632 12 1
+  338.2 9.984 343.152 211.68 1 7 \
+  9.984 57.234 333.174 61.2 12 1 \
+  9.984 108.45 333.174 112.416 12 1 \
+  9.984 159.666 333.174 163.632 12 1
 export SPARE_FLAVOR = L
 export SPARE_CLOCK = core_clk
 export SPARE_IN_SOFT_BLOCKAGES = 1

@@ -23,7 +23,7 @@ past a failure and names the checks that failed. Each check also has its own tar
    * - ``check-slvt``
      - SLVT share of the slice, the loop and the top, and flat over the top
    * - ``check-utilization``
-     - utilization of each level (the top's figure is printed, not judged)
+     - utilization of each partition within half a point under its target (the top's figure is printed, not judged)
    * - ``check-channels``
      - channel widths of the top
    * - ``check-spares``
@@ -68,9 +68,12 @@ Utilization
 
 ``check_utilization.py`` adds the area of the standard cells, taps and spares to that
 of the macros (SRAMs, and at the top the partitions) and divides by the core area, which
-is the box around every row of the DEF. Fill and decap cells are left out. The slice
-may reach 52% and the loop 54%, and the top's figure is printed only, since its
-partitions fill most of it. Areas come from the LEF sizes, so a cell placed outside
+is the box around every row of the DEF. Fill and decap cells are left out. The
+specification gives each partition a planned utilization, so the check holds the
+slice between 51.5% and 52% and the loop between 53.5% and 54%, half a point below
+the target up to it. A core sized for cells that have since gone fails as surely as
+an overfull one: release 1.1's slice (49.77%) fails the band. The top's figure is
+printed only, since its partitions fill most of it. Areas come from the LEF sizes, so a cell placed outside
 the core still counts.
 
 Top channels

@@ -12,6 +12,7 @@ def main():
     parser.add_argument("def_file", help="the level's final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and partition LEFs")
     parser.add_argument("--limit", type=float, help="highest utilization, in percent; without it the figure is only printed")
+    parser.add_argument("--min", type=float, help="lowest utilization, in percent; needs --limit")
     args = parser.parse_args()
 
     try:
@@ -43,10 +44,18 @@ def main():
         note = " (left out)" if kind == "fill" else ""
         print(f"  {kind:<7} {counts[kind]:>7} {areas[kind]:>11.1f} um2{note}")
     if args.limit is None:
+        if args.min is not None:
+            print("error: --min needs --limit")
+            return 2
         print(f"{layout.design}: utilization {percent:.2f}%")
         return 0
-    passed = percent <= args.limit
-    print(f"{layout.design}: utilization {percent:.2f}% against {args.limit:g}% {'met' if passed else 'MISSED'}")
+    if args.min is None:
+        passed = percent <= args.limit
+        band = f"{args.limit:g}%"
+    else:
+        passed = args.min <= percent <= args.limit
+        band = f"{args.min:g}% to {args.limit:g}%"
+    print(f"{layout.design}: utilization {percent:.2f}% against {band} {'met' if passed else 'MISSED'}")
     return 0 if passed else 1
 
 

@@ -36,6 +36,8 @@ CHECK_SRAMS = fakeram_256x64 fakeram7_64x28 fakeram_256x128
 SLVT_LIMIT ?= 28
 UTILIZATION_LIMIT_afc_slice ?= 52
 UTILIZATION_LIMIT_afc_loop ?= 54
+UTILIZATION_MIN_afc_slice ?= 51.5
+UTILIZATION_MIN_afc_loop ?= 53.5
 CHANNEL_LIMIT ?= 10
 SPARE_SHARE ?= 2
 SPARE_REACH ?= 20
@@ -89,7 +91,7 @@ check-slvt-afc_top:
 check-utilization: $(addprefix check-utilization-,$(CHECK_LEVELS))
 $(addprefix check-utilization-,$(CHECK_LEVELS)): check-utilization-%:
 	python3 $(CHECKS_DIR)/check_utilization.py $(FINAL_DEF_$*) --lef $(lefs_$*) \
-	  $(if $(UTILIZATION_LIMIT_$*),--limit $(UTILIZATION_LIMIT_$*))
+	  $(if $(UTILIZATION_LIMIT_$*),--limit $(UTILIZATION_LIMIT_$*)) $(if $(UTILIZATION_MIN_$*),--min $(UTILIZATION_MIN_$*))
 
 # Channels of the top
 check-channels:

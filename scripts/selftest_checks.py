@@ -221,6 +221,10 @@ def geometry_cases(run, lefs):
                0, "utilization 50.20% against 52% met")
     run.expect("utilization-over", utilization + [run.path("util_bad.def"), "--limit", "52", "--lef"] + all_lefs,
                1, "against 52% MISSED")
+    run.expect("utilization-band", utilization + [run.path("util_good.def"), "--min", "49.5", "--limit", "52",
+               "--lef"] + all_lefs, 0, "utilization 50.20% against 49.5% to 52% met")
+    run.expect("utilization-under", utilization + [run.path("util_good.def"), "--min", "51.5", "--limit", "52",
+               "--lef"] + all_lefs, 1, "utilization 50.20% against 51.5% to 52% MISSED")
 
     # Channels: boxes of 20 x 10 um in a 60 x 20 um core
     core = [(0, 0, 1111, 74)]

@@ -76,6 +76,17 @@ an overfull one: release 1.1's slice (49.77%) fails the band. The top's figure i
 printed only, since its partitions fill most of it. Areas come from the LEF sizes, so a cell placed outside
 the core still counts.
 
+Router violations
+-----------------
+
+``route_violations.py`` ends the routing stage of every level. It reads the router's
+DRC reports in the order the stage writes them (detailed routing, then the hold ECO
+of each mode, which writes one only where it reroutes), takes the last one present and
+fails on any violation in it. Release 1.1 ended routing with 2 violations in the slice,
+3 in the loop and 36 at the top, all M5 spacing between south-edge pins and the ground
+grid, and each would now stop the flow. The B stepping's ECO fails in the same way on
+any violation left in its report, not only on the nets that it reroutes.
+
 Top channels
 ------------
 

@@ -417,8 +417,8 @@ if { ![file exists $drc_report] } {
   }
   close $file
 }
-if { $eco_violations > 0 } {
-  lappend failures "$eco_violations router violations on rerouted nets ($drc_report)"
+if { $violations > 0 } {
+  lappend failures "$violations router violations, $eco_violations on rerouted nets ($drc_report)"
 }
 
 say [format "%-32s %8s %8s" "" A B]

@@ -122,6 +122,10 @@ CTS_SCRIPTS = back_end.mk cts_pre.tcl cts_post.tcl scan_order.tcl
 GRT_SCRIPTS = grt_pre.tcl
 ROUTE_SCRIPTS = route_pre.tcl hold_eco.tcl back_end.mk
 
+# The router's DRC reports in the order the stage writes them. The hold ECO
+# writes one only where it reroutes, and the last one written must be clean.
+ROUTE_DRC_REPORTS = 5_route_drc.rpt 5_4_hold_eco_func_drc.rpt 5_4_hold_eco_shift_drc.rpt
+
 define BACK_END_RULES
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
 $(1)-cts: $(call results,$(1))/4_cts.odb
@@ -137,13 +141,16 @@ $(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(addprefix $(F
 	rm -f $$(dir $$@)/5_* $$(dir $$@)/6_*
 	$(call orfs,$(1)) grt
 
-$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb $(addprefix $(FLOW_DIR)/common/,$(ROUTE_SCRIPTS)) $(ROUTER_TCL)
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb $(addprefix $(FLOW_DIR)/common/,$(ROUTE_SCRIPTS)) $(ROUTER_TCL) \
+  $(PROJECT_ROOT)/scripts/route_violations.py
 	rm -f $$(dir $$@)/5_2_* $$(dir $$@)/5_3_* $$(dir $$@)/5_4_* $$(dir $$@)/5_route.* $$(dir $$@)/6_*
+	rm -f $(call reports,$(1))/5_route_drc.rpt $(call reports,$(1))/5_4_hold_eco_*_drc.rpt
 	$(call orfs,$(1)) route
 	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco_func \
 	  HOLD_ECO_MODE=func HOLD_ECO_INPUT=5_3_fillcell.odb HOLD_ECO_OUTPUT=5_4_hold_eco_func.odb
 	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco_shift \
 	  HOLD_ECO_MODE=shift HOLD_ECO_INPUT=5_4_hold_eco_func.odb HOLD_ECO_OUTPUT=5_4_hold_eco.odb
+	python3 $(PROJECT_ROOT)/scripts/route_violations.py $(addprefix $(call reports,$(1))/,$(ROUTE_DRC_REPORTS))
 	cp $$(dir $$@)/5_4_hold_eco.odb $$@
 
 $(call results,$(1))/6_final.def $(call results,$(1))/6_final.gds &: $(call results,$(1))/5_route.odb

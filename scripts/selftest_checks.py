@@ -303,6 +303,20 @@ def geometry_cases(run, lefs):
                                   for index in range(200)]), "--lef"] + all_lefs, 1, "against 2% MISSED")
 
 
+def route_cases(run):
+    """The router's DRC reports: the last one present counts."""
+    check = [sys.executable, os.path.join(SCRIPTS, "route_violations.py")]
+    dirty = run.path("route_dirty.rpt", "violation type: Metal Spacing\n\tsrcs: net:a net:VSS\n"
+                     "\tbbox = (1.0, 0.45) - (1.02, 0.51) on Layer M5\n")
+    clean = run.path("route_clean.rpt", "")
+    garbled = run.path("route_garbled.rpt", "Metal Spacing at 1.0 0.45\n")
+    run.expect("route-clean-last", check + [dirty, clean], 0, "route_clean.rpt: 0 violations")
+    run.expect("route-dirty-last", check + [clean, dirty, run.path("absent.rpt")], 1,
+               ["route_dirty.rpt: 1 violations", "1 Metal Spacing"])
+    run.expect("route-unreadable", check + [garbled], 2, "unreadable line")
+    run.expect("route-no-report", check + [run.path("absent.rpt")], 2, "error: none of")
+
+
 def timing_cases(run, pnr, libs):
     run.path("blk.v", BLOCK_NETLIST)
     run.path("top.v", TOP_NETLIST)
@@ -350,6 +364,7 @@ def main():
     run = Runner(os.path.abspath(args.out))
     lefs = [os.path.abspath(path) for path in args.lef]
     geometry_cases(run, lefs)
+    route_cases(run)
     if args.pnr:
         timing_cases(run, args.pnr, [os.path.abspath(path) for path in args.libs])
     else:

@@ -46,6 +46,9 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(FLOW_DIR)/common/pdn_block.tcl
+# M5 straps of the grid: width, spacing, pitch and offset from the core's west
+# side (um). The pins of the south edge keep clear of them.
+export PDN_STRAPS = 0.12 0.072 5.4 0.3
 
 # Registers that the B stepping reads: the new-path flag beside the
 # difference enable and the slot power's exponent beside the integrator's

@@ -43,6 +43,10 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 1 1
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+# M7 straps of the grid: width, spacing, pitch and offset from the core's west
+# side (um). Their via stacks land on M5 at the rails, so the pins of the south
+# edge keep clear of them.
+export PDN_STRAPS = 0.544 0.448 10.8 2.0
 
 # Spares along the channels, at most 30 um apart: the northern half of the
 # south channel, the west channel, the eastern half of the channel beside the

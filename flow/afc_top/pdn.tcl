@@ -10,7 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+lassign $::env(PDN_STRAPS) width spacing pitch offset
+add_pdn_stripe -grid top -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid top -layers {M1 M2}
 # V6 cuts of the stacks at the default pitch break the via spacing rule, as between
 # M6 and M7 below

@@ -105,6 +105,8 @@ proc bus_range { name high low } {
 
 # Spread ports evenly along one die edge between two coordinates, in the
 # order given: west to east on south and north, south to north on west and east.
+# On the south and north edges they are spread over the stretches that are clear
+# of the grid's straps (PDN_STRAPS).
 proc place_edge_pins { edge from to ports } {
   # Pins on the south and north edges stop 63 nm short of the M5 landing of the
   # grid's vias at the first row's rail (0.513 um), which a 0.5 um pin broke
@@ -116,15 +118,58 @@ proc place_edge_pins { edge from to ports } {
     set layer M4
     set size {0.5 0.024}
   }
+
+  # Stretches clear of the straps
+  # Those 63 nm fall short of the 72 nm that M5 must keep from metal wider than
+  # 25 nm, such as the landings and the straps, so the pins keep 72 nm off the
+  # x range of each pair of straps.
+  set stretches [list [list $from $to]]
+  if { $layer eq "M5" && [info exists ::env(PDN_STRAPS)] } {
+    lassign $::env(PDN_STRAPS) width spacing pitch offset
+    lassign [core_box] core_x1 core_y1 core_x2 core_y2
+    set reach [expr { 0.072 + 0.012 }]
+    set first [expr { $core_x1 + $offset - $width / 2.0 }]
+    for { set x $first } { $x < $core_x2 } { set x [expr { $x + $pitch }] } {
+      set x1 [expr { $x - $reach }]
+      set x2 [expr { $x + 2 * $width + $spacing + $reach }]
+      set clear {}
+      foreach stretch $stretches {
+        lassign $stretch a b
+        if { min($b, $x1) - $a >= 0.096 } {
+          lappend clear [list $a [expr { min($b, $x1) }]]
+        }
+        if { $b - max($a, $x2) >= 0.096 } {
+          lappend clear [list [expr { max($a, $x2) }] $b]
+        }
+      }
+      set stretches $clear
+    }
+  }
+
   lassign [die_box] die_x1 die_y1 die_x2 die_y2
   set count [llength $ports]
-  set step [expr { ($to - $from) / double($count) }]
+  set length 0.0
+  foreach stretch $stretches {
+    lassign $stretch a b
+    set length [expr { $length + $b - $a }]
+  }
+  set step [expr { $length / double($count) }]
   if { $step < 0.096 } {
     utl::error FLW 903 "$count pins do not fit on the $edge edge between $from and $to."
   }
-  set position [expr { $from + $step / 2.0 }]
+  set position [expr { $step / 2.0 }]
   foreach port $ports {
-    set along [expr { 0.012 + [snap [expr { $position - 0.012 }] 0.048] }]
+    set rest $position
+    foreach stretch $stretches {
+      lassign $stretch a b
+      if { $rest <= $b - $a } {
+        break
+      }
+      set rest [expr { $rest - ($b - $a) }]
+    }
+    set along [expr { 0.012 + [snap [expr { $a + $rest - 0.012 }] 0.048] }]
+    if { $along < $a } { set along [expr { $along + 0.048 }] }
+    if { $along > $b } { set along [expr { $along - 0.048 }] }
     switch $edge {
       south { set location [list $along $die_y1] }
       north { set location [list $along $die_y2] }

@@ -94,4 +94,17 @@ export NUM_CORES = 4
 # The partitions' layouts go into the top's GDS
 export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))/6_final.gds)
 
+# Clock trunk to the partitions' pins, fixed before the tree. Left to the tree
+# builder, the branch to the pins took a different shape on near-equal
+# placements, and the top's flops, balanced to the partitions' registers,
+# followed its arrival by +-25 ps from run to run.
+export CLOCK_TRUNK_TCL = $(LEVEL_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# The hand-off times the top's ports from the mean insertion, which sat 3 to
+# 6 ps ahead of the reference register of the project's constraints at the fast
+# corner, so port hold came out that much under the hold ECO's margin. The top's
+# ECO aims 5 ps higher.
+export HOLD_ECO_MARGIN = 15
+
 include $(FLOW_DIR)/common/back_end.mk

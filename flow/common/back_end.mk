@@ -33,7 +33,7 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # up to 7.2 ps (slice), 2.3 ps (loop) and 5.3 ps (top) over the ends under
 # 40 ps, with a 1st percentile of 2.5, 1.4 and 3.6 ps (runs/hold-cells-1.rst).
 # The targets ask for 5 ps at sign-off, so the ECO aims at 10.
-export HOLD_ECO_MARGIN = 10
+export HOLD_ECO_MARGIN ?= 10
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M5

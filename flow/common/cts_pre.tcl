@@ -22,3 +22,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 951 "[llength $sram_clock_pins] SRAM clock pins held off the tree."
+
+# Partitions' clock trunk
+if { [info exists ::env(CLOCK_TRUNK_TCL)] } {
+  source $::env(FLOW_DIR)/common/clock_trunk.tcl
+  source $::env(CLOCK_TRUNK_TCL)
+}

@@ -8,6 +8,7 @@
 #   make check-hold-cells         hold cells of each level by chain end, and the block's sum
 #   make check-clock-slew         clock-pin slew at every mode and corner
 #   make flat-timing              setup and hold at every mode and corner, the top flat
+#   make worst-paths              worst setup and hold path of each level, from the flat runs
 #   make check-b-enables          setup slack at the loop's enables that the B stepping rewires
 #   make check-scripts-selftest   each check on small layouts it must pass or refuse
 #
@@ -144,6 +145,12 @@ TIMING_CHECKS = check-clock-slew flat-timing
 $(foreach check,$(TIMING_CHECKS),$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),\
   $(foreach corner,$(CHECK_CORNERS),$(eval $(call TIMING_RUN,$(check),$(level),$(mode),$(corner),$(timing_script_$(check))))))))
 
+# Worst setup (slow) and hold (fast) path of each level from the flat runs,
+# with logic levels and the split between cells and wires
+.PHONY: worst-paths
+worst-paths:
+	python3 $(CHECKS_DIR)/worst_paths.py $(CHECK_OUT)/flat-timing
+
 # Setup slack at the loop's two enables that the B stepping rewires, slow corner
 $(eval $(call TIMING_RUN,check-b-enables,afc_loop,func,slow,enable_slack))
 .PHONY: check-b-enables
@@ -158,7 +165,7 @@ $(foreach check,$(TIMING_CHECKS),$(foreach level,$(CHECK_LEVELS),$(eval $(call T
 
 # Every check, carrying on past a failure
 SIGNOFF_SCRIPT_CHECKS = check-slvt check-utilization check-channels check-spares check-hold-cells \
-  check-clock-slew flat-timing check-b-enables
+  check-clock-slew flat-timing worst-paths check-b-enables
 signoff-scripts:
 	@failed=""; \
 	for check in $(SIGNOFF_SCRIPT_CHECKS); do \

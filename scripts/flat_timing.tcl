@@ -124,6 +124,14 @@ if { [catch {
       say [format "    %-5s %9.2f ps at %s" $label {*}$row]
     }
   }
+  # Worst paths with each cell's input pin, so that wire and cell delay can be
+  # told apart (worst_paths.py)
+  foreach side { max min } {
+    set stream [open [file join $::env(TIMING_OUT) worst_$side.rpt] w]
+    puts $stream [capture [list report_checks -path_delay $side -fields {input_pin} -digits 4]]
+    close $stream
+  }
+
   if { $setup_worst < 0 } {
     lappend failures "setup slack $setup_worst ps"
   }

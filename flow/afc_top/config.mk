@@ -82,8 +82,11 @@ export DONT_BUFFER_PORTS = 1
 # scan inputs reach a partition's pin with no repeater depends on the placement,
 # so every one of them gets its buffer, and so does every scan output: in 1.0
 # hold cells stood in front of them, and without those scan_out[0] met its
-# slice's pin directly (trial hold-9).
-export PORT_BUFFERS = core_rst_n ring_rst_n $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11,scan_in[$(chain)] scan_out[$(chain)])
+# slice's pin directly (trial hold-9). The pilots run straight to the loop's
+# pins, and only hold cells stood in front of them: with the hold ECO at 15 ps
+# pilot_data[5] met the loop's pin bare (trial outline-6), so they all get one.
+export PORT_BUFFERS = core_rst_n ring_rst_n $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11,scan_in[$(chain)] scan_out[$(chain)]) \
+  pilot_valid $(foreach bit,$(shell seq 0 45),pilot_data[$(bit)])
 
 # Routing
 export MIN_ROUTING_LAYER = M2

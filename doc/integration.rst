@@ -1,12 +1,32 @@
 Lishui-AFC integration
 ======================
 
-The SoC receives Lishui-AFC as one hard block, ``afc_top``, of 432.216 x 212.22 um in
+The SoC receives Lishui-AFC as one hard block, ``afc_top``, of 418.338 x 212.22 um in
 ASAP7. It holds four ``afc_slice`` partitions and one ``afc_loop`` partition, and their
 layouts are merged into its GDS. The block runs on ``core_clk`` at 1.125 GHz and on
 ``ring_clk`` at 50 MHz, and it is configured over the SoC's register ring. What happens
 at the ports is specified in the Lishui-AFC interface, and the structure and budgets
 in the Lishui-AFC specification.
+
+Release 1.2
+-----------
+
+Release 1.2 (run release-3) is built from the same RTL as releases 1.0 and 1.1 on
+narrower partitions, at the specification's utilization (Lishui-AFC specification,
+section Sizes and margins). For the integrator:
+
+* The block is 418.338 x 212.22 um, 13.878 um narrower than before. The height, the
+  edges that carry pins and the order of the pins are unchanged.
+* The west pins keep their positions. The south pins move with the narrower slices and
+  are spread over the stretches between the block's supply straps, so their pitch is
+  uneven (table below).
+* The supply straps keep their width and pitch over the narrower die, and the feed
+  points of the drop analysis follow them (section Supply).
+* ``core_clk`` reaches the partitions through a fixed trunk of buffers, and the top's
+  flops are clocked about as early as in release 1.0 (section Clocks).
+* Every pilot port now has a buffer at its pin, as the scan and reset ports do.
+* The scan chains keep their ports and lengths. Their order inside the levels follows
+  the new placement, so the tester's patterns must be generated again.
 
 Release 1.1
 -----------
@@ -15,8 +35,8 @@ Release 1.1 (run release-2) is built from the same RTL as release 1.0 and takes 
 most of its hold cells (Lishui-AFC specification, section Sizes and margins). For the
 integrator:
 
-* The outline, the pins, their layers and their positions are those of release 1.0, and
-  so are the supply straps and their feed points.
+* The outline, the pins, their layers and their positions were those of release 1.0, and
+  so were the supply straps and their feed points.
 * The scan chains are stitched in another order inside each level. Each chain keeps its
   ports and its length, so the tester's patterns must be generated again from the new
   netlist, but the shift sequence and its length do not change.
@@ -34,7 +54,9 @@ Outline and pins
 The origin is the south-west corner. Signal pins sit on the south and west edges, and
 the north and east edges have none. A south pin is a 0.024 x 0.45 um shape on M5, and
 a west pin a 0.5 x 0.024 um shape on M4. Positions are pin centers, taken from the
-final layout.
+final layout of release 1.2 (run release-3). South pins stay 72 nm clear of the block's
+M7 supply straps, whose via stacks land on M5 just above the pins' ends, so no pin
+lies under a strap pair.
 
 .. list-table::
    :header-rows: 1
@@ -47,18 +69,20 @@ final layout.
    * - ``chip_valid[k]`` and ``chip_data[34k+33:34k]``, k = 0 to 15
      - south
      - M5
-     - x 11.292 to 344.796. Group k is ``chip_valid[k]`` and then its data from bit
-       34k+33 down to bit 34k, west to east, at a pitch of 0.576 um, and the groups
-       follow each other from west to east. Groups 4l to 4l+3 lie under lane l of the
-       slices.
+     - x 11.196 to 331.932. Group k is ``chip_valid[k]`` and then its data from bit
+       34k+33 down to bit 34k, west to east, mostly at a pitch of 0.480 um, 0.432 um in
+       places, with a gap of about 2.2 um where a pair of supply straps passes over. The
+       groups follow each other from west to east. Groups 4l to 4l+3 lie under lane l of
+       the slices.
    * - ``pilot_valid``, ``pilot_data[45:0]``
      - south
      - M5
-     - x 375.324 to 398.364, valid first, then bit 45 down to bit 0
+     - x 362.364 to 384.924, valid first, then bit 45 down to bit 0, at 0.384 to
+       0.432 um with gaps of 2.1 um at the straps
    * - ``smp_valid``, ``smp_data[63:0]``
      - south
      - M5
-     - x 398.892 to 430.956, valid first, then bit 63 down to bit 0
+     - x 385.356 to 417.132, valid first, then bit 63 down to bit 0
    * - ``scan_out[9]``, ``scan_out[8]``, ``scan_in[9]``, ``scan_in[8]``
      - west
      - M4

@@ -326,32 +326,37 @@ the routed layout's own extraction.
    * - Level
      - Release 1.0 (run release-1)
      - Release 1.1 (run release-2)
-     - at scan inputs, 1.0 / 1.1
+     - Release 1.2 (run release-3)
+     - at scan inputs, 1.0 / 1.1 / 1.2
    * - ``afc_slice``, each
      - 4,311
      - 391
-     - 3,774 / 59
+     - 348
+     - 3,774 / 59 / 94
    * - ``afc_loop``
      - 1,194
      - 220
-     - 632 / 15
+     - 286
+     - 632 / 15 / 17
    * - ``afc_top``
      - 2,239
      - 587
-     - 335 / 16
+     - 699
+     - 335 / 16 / 95
    * - block
      - 20,677
      - 2,371
-     - 16,063 / 267
+     - 2,377
+     - 16,063 / 267 / 488
 
 The block holds at most 5,000 hold cells, at most 1,000 of them at scan inputs. The
 SRAMs did not take a hold cell on nearly every input, as the section SRAM paths
 expected: 69 chains of hold cells ended at a slice's 368 SRAM inputs and 175 at the
 loop's 552 in release 1.0, and 52 and 97 in release 1.1.
 
-With taps, spares, trees and hold cells the block places 125,540 cells in release 1.1
-(4 x 25,979 + 13,035 + 8,589), against 144,307 in release 1.0 and the plan's 118,000.
-The remaining 6.4% comes from ``USERS`` = 48, the least that the plan accepts, and the
+With taps, spares, trees and hold cells the block places 126,394 cells in release 1.2
+(4 x 26,181 + 13,085 + 8,585) and 125,540 in release 1.1, against 144,307 in release 1.0
+and the plan's 118,000. The remaining 7% comes from ``USERS`` = 48, the least that the plan accepts, and the
 top's channel buffers; the planned sizes are the measured ones.
 
 Areas use 0.36 um2 for a scan flop and 0.10 um2 for any other cell until the first
@@ -402,10 +407,45 @@ allowed for the tree, hold buffers and repair: 17.4% in the slice and 15.2% in t
 measured growths and the spares, which gives a slice core of 335.016 x 46.17 um, a loop
 core of 74.034 x 199.80 um and a die of 432.216 x 212.22 um (run route-7). That is 5%
 wider and 3.5% taller than the plan's outline, still about 2:1. The routed utilization
-is 51.7% in the slice and 53.6% in the loop. Release 1.1 keeps these outlines: without
-most of the hold cells the slice stands at 49.8%, and a slice narrowed back to 52%
-(322.380 um, trial hold-6) drew 0.036 mW more than release 1.0's and lost 31 ps of
-setup, so it was not taken.
+was 51.7% in the slice and 53.6% in the loop. Release 1.1 kept these outlines, and
+without most of the hold cells its slice stood at 49.8% and its loop at 53.0%.
+
+Release 1.2 sizes the cores again from release 1.1's routed areas (run release-2), a
+quarter point under each target, since repair and hold cells move the cell area by
+about 0.1% between runs. Utilization counts standard cells, spares, taps and SRAMs over
+the core, as the layout check does, and the height of each core stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (um2)
+     - Taps (um2)
+     - SRAMs (um2)
+     - Core width at the target less 0.25 point
+     - Core (um)
+     - Die (um)
+   * - ``afc_slice``
+     - 4,647.2
+     - 66.6
+     - 2,984.5
+     - 7,698.3 / (0.5175 x 46.17) = 322.2 um
+     - 322.110 x 46.170 (5,965 sites)
+     - 323.190 x 47.250
+   * - ``afc_loop``
+     - 2,171.2
+     - 55.5
+     - 5,617.9
+     - 7,844.6 / (0.5375 x 199.8) = 73.05 um
+     - 73.062 x 199.800 (1,353 sites)
+     - 74.142 x 200.880
+
+Each die adds 0.54 um all round, two rows, for the pins. The top then takes
+10 + 323.19 + 10 + 74.142 + 1 = 418.33 um, rounded to sites, by 212.22 um, a die of
+418.338 x 212.22 um (1.97:1) with channels of 9.978 um at most. The calculation stands
+in each level's ``flow/LEVEL/config.mk`` beside the outline that it sets. On release
+1.2's routed layouts the slice comes to 51.79% and the loop to 53.76%, inside the band
+from half a point under each target up to it that the layout check holds them to.
 
 Floorplan
 ---------
@@ -430,7 +470,10 @@ the east end (not to scale)::
 All three streams are on the south edge in the finger bank's order. From west to east
 come chip groups k = 0 to 15 (``chip_valid[k]``, then ``chip_data[34k+33:34k]`` from its
 highest bit down), then the pilot port and then the sample port, each with its valid
-first and its data from the highest bit down, all on M5. The ring,
+first and its data from the highest bit down, all on M5. South pins keep 72 nm
+(M5's spacing to metal wider than 25 nm) clear of each pair of supply straps, whose vias
+land on M5 at the first row's rail just above the pins' ends, so they are spread over
+the stretches between the straps at an uneven pitch. The ring,
 clocks, resets, ``test_mode`` and scan are on the west edge.
 
 Lane l of each slice sits in the l-th quarter of the strip, over chip groups 4l to
@@ -482,6 +525,16 @@ along the channels to each slice's clock pin and to the loop's, and to the top's
 registers. Each partition's clock pin is a sink whose insertion delay is that of the
 partition's tree, taken from its timing model. The top delays its registers to
 match, so that port registers on both sides of a boundary see about the same clock.
+
+From release 1.2 the branch to the partitions' pins is a fixed trunk of six BUFx12f
+buffers, placed before the tree is built: one at the port, one in the gap under slice 1,
+one each in the gaps under slices 1 and 2 at the x of the slices' clock pins, and two
+on the way along the gap and the channel beside the loop to the loop's pin. The tree
+builder had hung the pins on leaves of the tree that it built for the top's flops, and
+that branch took another shape on near-equal placements, so the top's flops, balanced to
+the partitions' registers, moved by about 25 ps from run to run (release 1.1's came out
+two levels deeper than 1.0's). With the trunk the insertion at the top's flops is the
+partitions' own plus a short, fixed path.
 
 ``ring_clk`` also enters on the west edge and clocks only the ring node and its reset
 synchronizer. The two clocks are asynchronous and cross only through two-flop
@@ -839,24 +892,25 @@ for byte). A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in the runs table.
 
 The frozen netlists and the utilization targets give these outlines, which the
-specification's limits hold as a goal on ``die_area_um2`` at each level:
+specification's limits hold as a goal on ``die_area_um2`` at each level (at most
+15,350, 14,960 and 89,250 um2 from release 1.2 on):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Core (um)
-     - Die (um)
-     - Utilization, routed (runs release-1 and release-2)
+     - Core (um), release 1.2
+     - Die (um), release 1.2
+     - Utilization, routed (runs release-1, release-2, release-3)
    * - ``afc_slice``
-     - 335.016 x 46.170
-     - 336.096 x 47.250
-     - 51.8% in 1.0, 49.8% in 1.1 (target at most 52%)
+     - 322.110 x 46.170
+     - 323.190 x 47.250 (1.0 and 1.1: 336.096 x 47.250)
+     - 51.8% in 1.0, 49.8% in 1.1, 51.79% in 1.2 (target 52%, held to 51.5% to 52%)
    * - ``afc_loop``
-     - 74.034 x 199.800
-     - 75.114 x 200.880
-     - 53.6% in 1.0, 53.0% in 1.1 (target at most 54%)
+     - 73.062 x 199.800
+     - 74.142 x 200.880 (1.0 and 1.1: 75.114 x 200.880)
+     - 53.6% in 1.0, 53.0% in 1.1, 53.76% in 1.2 (target 54%, held to 53.5% to 54%)
    * - ``afc_top``
-     - 431.136 x 211.140
-     - 432.216 x 212.220
-     - channels of 9.984 um at most (target 10 um)
+     - 417.258 x 211.140
+     - 418.338 x 212.220 (1.0 and 1.1: 432.216 x 212.220)
+     - channels of 9.978 um at most (target 10 um)

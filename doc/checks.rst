@@ -34,6 +34,8 @@ past a failure and names the checks that failed. Each check also has its own tar
      - clock-pin slew of each level in both modes at the slow, fast and typical corners
    * - ``flat-timing``
      - setup and hold of each level in both modes at the three corners, the top flat
+   * - ``worst-paths``
+     - worst setup and hold path of each level from the flat runs (a report, not a check)
    * - ``check-scripts-selftest``
      - every check on small layouts that it must pass or refuse
 
@@ -189,6 +191,13 @@ open at a pin with no top net to meet it). Drivers of constants and of nets with
 loads are left out. Unconstrained endpoints fail too, except pins held constant and
 input ports that drive nothing. The Liberty files are the kit's LVT and SLVT sets for
 the corner and the SRAMs' typical views, which the constraints derate by corner.
+
+Each run also writes its worst setup and hold path with every cell's input pin.
+``worst_paths.py`` (``make worst-paths``, after the flat runs) gives for each level the
+worst setup path at the slow corner and the worst hold path at the fast corner, over
+both modes, with start, end, slack, logic levels and the split of the data path's
+delay between cells (a cell's output line) and wires (an input pin's line). It judges
+nothing, and fails only when a report is missing or holds no complete path.
 Partitions alone are timed the same way, with no sub-blocks.
 
 The timer is the router's. On early edges it counts the inputs of a gate that switch in

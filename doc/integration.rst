@@ -144,13 +144,14 @@ to the clock pin of each partition, whose own tree continues inside. The port bu
 count from the mean insertion delay of the block's flops, so the SoC's flops on these
 ports should be clocked at about that delay. The table gives the insertion from the
 clock pin to the top's own flops (1,346 on ``core_clk``, 143 on ``ring_clk``), measured
-on the final layout of run release-2 with its extraction and the constraints' 5%
-derates (``make handoff``). The early figures are derated down and the late ones up;
-release 1.0's early and late means follow in brackets.
+on the final layout of trial outline-8, which release 1.2 (run release-3) rebuilds, with
+sign-off's extraction and the constraints' 5% derates (``make handoff``). The early
+figures are derated down and the late ones up. The early and late means of release 1.1
+(run release-2) and release 1.0 (run release-1) follow in brackets, in that order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 14 10 14 22 22 14
 
    * - Clock
      - Corner
@@ -160,40 +161,47 @@ release 1.0's early and late means follow in brackets.
      - Latest (ps)
    * - ``core_clk``
      - slow
-     - 358.9
-     - 382.8 (339.2)
-     - 441.0 (390.9)
-     - 455.5
+     - 317.7
+     - 336.9 (382.8, 339.2)
+     - 388.9 (441.0, 390.9)
+     - 403.5
    * - ``core_clk``
      - typical
-     - 274.5
-     - 294.0 (261.6)
-     - 337.4 (300.5)
-     - 348.5
+     - 244.5
+     - 257.9 (294.0, 261.6)
+     - 296.8 (337.4, 300.5)
+     - 309.6
    * - ``core_clk``
      - fast
-     - 226.7
-     - 243.7 (217.8)
-     - 278.7 (249.4)
-     - 288.1
+     - 202.8
+     - 213.2 (243.7, 217.8)
+     - 244.3 (278.7, 249.4)
+     - 256.5
    * - ``ring_clk``
      - slow
-     - 49.2
-     - 50.0 (49.5)
-     - 59.9 (59.2)
-     - 60.7
+     - 47.1
+     - 49.0 (50.0, 49.5)
+     - 58.9 (59.9, 59.2)
+     - 60.0
    * - ``ring_clk``
      - typical
-     - 37.7
-     - 38.6 (38.3)
-     - 45.7 (45.4)
-     - 46.7
+     - 36.0
+     - 37.9 (38.6, 38.3)
+     - 45.1 (45.7, 45.4)
+     - 46.2
    * - ``ring_clk``
      - fast
-     - 31.2
-     - 32.2 (32.0)
-     - 37.8 (37.6)
-     - 39.0
+     - 29.8
+     - 31.7 (32.2, 32.0)
+     - 37.4 (37.8, 37.6)
+     - 38.6
+
+Release 1.1's tree to the partitions' pins came out two levels deeper than 1.0's, and
+the top's flops, which are balanced to the partitions' registers, followed it. From
+release 1.2 a fixed trunk of buffers carries ``core_clk`` to the partitions' pins, and
+the insertion is back to about 1.0's. Sign-off reads the skew among the top's own flops
+as 23.5 ps in release 1.0, 40.3 ps in 1.1 and 34.9 ps in 1.2. Hold at the ports under
+the hand-off SDC is at least +7.15 ps in release 1.2 (``smp_pin_data[37]``, fast).
 
 The Liberty view carries the block's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on its clock pins. A timer applies them only to a
@@ -227,10 +235,10 @@ Register ring and Register map.
 Supply
 ------
 
-The block's supply pins are its M7 straps, 40 for each rail, 0.544 um wide at a pitch
+The block's supply pins are its M7 straps, 39 for each rail, 0.544 um wide at a pitch
 of 10.8 um, running north to south over the whole block (y 0.51 to 211.69 um). The
 VSS straps are centered at x = 2.540 + 10.8k um and the VDD straps at
-x = 3.532 + 10.8k um, for k = 0 to 39. Below M7 the top's grid reaches each partition's
+x = 3.532 + 10.8k um, for k = 0 to 38 (release 1.0 and 1.1 had 40, k = 0 to 39). Below M7 the top's grid reaches each partition's
 M6 straps and the M1 and M2 rails in the channels (specification, section Power grid).
 
 The SoC's grid must land on every M7 strap at intervals of 20 um or less. The drop
@@ -242,10 +250,10 @@ they cross. These are the feed points in ``signoff/afc_top.sources.toml``, which
 The static drop limit is 3% of the supply per rail. The drops of the top and of a
 partition add, so the specification gives a partition 1.0% and the top 2.0%
 (``signoff/afc_slice.limits.toml``, ``afc_loop.limits.toml`` and
-``afc_top.limits.toml``), counted from those feed points as ideal sources. Run
-release-2 measured 0.784% in the slice, 0.381% in the loop and 1.906% in the top
-(release 1.0: 0.782%, 0.381% and 1.907%), so the worst path from a feed point to a cell
-is 2.69%. The 3% is taken up inside the block, so any drop in the SoC's grid down to the M8 straps comes on top of these figures and
+``afc_top.limits.toml``), counted from those feed points as ideal sources. Release
+1.2 measured 0.538% in the slice, 0.733% in the loop and 1.969% in the top (release
+1.1: 0.784%, 0.381% and 1.906%; release 1.0: 0.782%, 0.381% and 1.907%), so the worst
+path from a feed point to a cell is 2.70% (through the loop). The 3% is taken up inside the block, so any drop in the SoC's grid down to the M8 straps comes on top of these figures and
 must be budgeted by the SoC.
 
 Routing layers
@@ -378,8 +386,8 @@ files, written by ``handoff/plain_sdc.tcl``, hold plain numbers in its place.
 Each delay counts from the clock edge at the block's clock pin, and is the budget plus
 the mean insertion for an input, or minus it for an output, taking the late mean for a
 ``-max`` delay and the early mean for a ``-min`` delay. For example at the slow corner
-the sample port's ``-max 400`` becomes 400 + 441.0 = 841.0 ps and the chip port's
-``-max 311`` becomes 311 - 441.0 = -130.0 ps (release 1.1). The project's constraints
+the sample port's ``-max 400`` becomes 400 + 388.9 = 788.9 ps and the chip port's
+``-max 311`` becomes 311 - 388.9 = -77.9 ps (release 1.2). The project's constraints
 take one flop near the mean as their reference instead. At the slow corner of release
 1.0, for one port of each group, setup and hold slack under the hand-off files differed
 from those under the project's constraints by at most 28 ps; that comparison was not

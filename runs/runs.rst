@@ -484,10 +484,99 @@ a row covers three levels, its figures are given as slice / loop / top.
      - n/a
      - n/a
      - n/a
+   * - outline-1
+     - f11f11a
+     - afc_slice / afc_loop / afc_top
+     - narrowed outline on 1.1's flow; routed; sign-off slack, power and clocks
+     - +51.5 / +25.8 / +83.6
+     - 0
+     - +9.3 / +9.7 / +5.1
+     - none
+     - router 5 / 1 / 36
+     - n/a
+     - n/a
+   * - outline-3
+     - f11f11a
+     - afc_slice
+     - tree skew bound 15 ps; routed; sign-off slack, power and clocks
+     - +73.9
+     - 0
+     - +2.3
+     - none
+     - router 5
+     - n/a
+     - n/a
+   * - outline-4
+     - 8879eda
+     - afc_slice / afc_loop / afc_top (and B's loop)
+     - south pins clear of the straps; routed; sign-off slack, power and clocks; hand-off
+     - +56.0 / +33.1 / +86.7
+     - 0
+     - +9.3 / +9.1 / +7.8
+     - none
+     - router 0 / 0 / 0
+     - n/a
+     - n/a
+   * - outline-6
+     - d8c4210
+     - afc_top
+     - clock trunk and hold ECO at 15 ps; routed; sign-off slack, power and clocks; hand-off
+     - +77.2
+     - 0
+     - +13.3
+     - none
+     - router 0
+     - n/a
+     - n/a
+   * - outline-8
+     - 436f68b
+     - afc_slice / afc_loop / afc_top (and B)
+     - clean build; full sign-off runs of the partitions and B's loop, placement to clocks, power, drop and levels at both tops, recorded
+     - +56.0 / +33.1 / +96.4 (B +33.0 / +114.3)
+     - 0
+     - +9.3 / +9.1 / +12.2
+     - none
+     - 0
+     - 26,181 / 13,085 / 8,585; hold cells 348 / 286 / 699
+     - 4,652 / 2,174 / 1,203
+   * - release-3
+     - 0afab0a
+     - afc_slice
+     - make signoff --release from a clean checkout, SIGNOFF PASS; the run was cut later by a full disk
+     - +56.0
+     - 0
+     - +9.3
+     - none
+     - 0
+     - 26,181
+     - 4,652
+   * - release-3
+     - 0afab0a
+     - afc_loop
+     - as above, SIGNOFF PASS
+     - +33.1
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 13,085
+     - 2,174
+   * - flat-8
+     - 0afab0a
+     - afc_slice / afc_loop / afc_top flat
+     - project's flat timing on outline-8's layouts, 2 modes x 3 corners
+     - +55.9 / +24.1 / +24.1
+     - 0
+     - +9.3 / +9.1 / -7.2 (chip outputs, fast)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records: ``sizing.rst`` (synth-1, sizing-48 and the choice of USERS),
 ``place-1.rst``, ``place-2.rst``, ``route-4.rst``, ``route-7.rst``, ``signoff-1.rst``
 (with flat-1 and the scan and reset runs), ``hold-eco-1.rst``, ``signoff-2.rst`` (with
 signoff-2b, the second run of B's top, and the hand-off views), ``release-1.rst``
 (the release runs of A and B), ``hold-cells-1.rst`` (the hold cells of release 1.0 and
-the trials hold-1 to hold-10) and ``release-2.rst`` (release 1.1).
+the trials hold-1 to hold-10), ``release-2.rst`` (release 1.1), ``outline-1.rst`` (the
+trials outline-1 to outline-8) and ``release-3.rst`` (release 1.2).

@@ -22,8 +22,10 @@ equivalence proof and B's flat timing never ran. The release is therefore not ma
 release 1.1 stays the released version.
 
 The sign-off runs of ``afc_top`` and ``afc_loop_b`` were started again in release mode
-on the same build after the disk was cleared. They are not part of one ``make signoff``,
-and whatever they end with does not make the release.
+on the same build after the disk was cleared. ``afc_loop_b`` ended
+``SIGNOFF PASS afc_loop_b: 30 passed; not applicable: antenna, rebuilt, levels, faults``.
+``afc_top``'s was stopped by us to free the machine for a CI dry run and did not end.
+Neither is part of one ``make signoff``, so they do not make the release.
 
 The sign-off record (``runs/signoff.csv``) was renewed before the release from runs
 with ``--record`` on the layouts of trial outline-8 (commit 436f68b, whose layout inputs

@@ -118,7 +118,7 @@ $(foreach level,$(LEVELS),$(foreach stage,3_1_place_gp_skip_io 3_place,$(eval $(
 # Routing ends with the hold ECO on the routed layout, whose database then
 # stands for the routed one. Hold repair takes the router's own options from
 # ROUTER_TCL, which the tools' make include names.
-CTS_SCRIPTS = back_end.mk cts_pre.tcl cts_post.tcl scan_order.tcl clock_trunk.tcl
+CTS_SCRIPTS = back_end.mk cts_pre.tcl cts_post.tcl scan_order.tcl clock_trunk.tcl late_clock.tcl
 GRT_SCRIPTS = grt_pre.tcl
 ROUTE_SCRIPTS = route_pre.tcl hold_eco.tcl back_end.mk
 

@@ -95,6 +95,13 @@ foreach pin $sram_clock_pins {
   utl::info FLW 953 [format "%s clk on its own leaf from %s, beside the leaf of a flop %.1f um away" \
     [$sram getName] [$branch getName] [ord::dbu_to_microns [lindex [lsort -integer -index 0 $ranked] 0 0]]]
 }
+
+# A later branch for the level's output registers, where its configuration
+# names them (late_clock.tcl)
+if { [info exists ::env(LATE_CLOCK_REGISTERS)] } {
+  source $::env(FLOW_DIR)/common/late_clock.tcl
+  late_clock_branch $::env(LATE_CLOCK_REGISTERS) $::env(LATE_CLOCK_BUFFERS)
+}
 global_connect
 
 # Constraints again, now that port budgets can count from the tree

@@ -88,4 +88,16 @@ export MAX_ROUTING_LAYER = M6
 
 export NUM_CORES = 4
 
+# Inputs that the top's flat timing reads short (hold_eco.tcl). The state
+# SRAM's write data bit 126 met hold by 20.65 ps alone and by 4.41 ps flat in
+# the top (fast corner, trial late-2). Its short path runs from state_word[125]
+# through the majority gate _14336_ (input B) into the carry-in of the full
+# adder _14337_, whose inputs A and B switch in windows 0.1 ps apart alone; in
+# the top, with the loop's clock 130 ps further from the port, the derated
+# windows overlap, and the timer counts the two inputs as switching together,
+# which takes the carry-in arc from +7.9 to -9.8 ps. A delay cell at the SRAM
+# pin took 24 ps of setup from the path through _14336_ and _14337_ (+9.1 ps
+# at the slow corner, trial context-1); at input B of _14336_ it is off that path.
+export HOLD_ECO_CONTEXT = _14336_/B
+
 include $(FLOW_DIR)/common/back_end.mk

@@ -84,13 +84,78 @@ set cells_before [instances]
 note "$mode mode, hold margin $margin ps"
 report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/${stem}_before_paths.rpt
 
-set repaired [expr { $before < $margin }]
+# Inputs that read short only inside the top (HOLD_ECO_CONTEXT, a list of
+# cell input pins). The top's flat timing times a partition with the arrival
+# windows that the top's clock gives it, and where two inputs of a gate then
+# switch in the same window, an early edge through the gate comes out faster
+# than the partition alone shows, so the partition's own timing cannot find
+# these paths. Each listed pin is where such a path leaves the setup-critical
+# ones, and gets one delay cell in front of it, once: a pin already driven by
+# such a cell is left as it is. The top's flat timing checks the result.
+set context {}
+if { [info exists ::env(HOLD_ECO_CONTEXT)] } {
+  foreach name $::env(HOLD_ECO_CONTEXT) {
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 } {
+      utl::error FLW 964 "HOLD_ECO_CONTEXT names $name, which is not one pin."
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] == 1 && [string match context_hold_* [get_full_name [get_cells -of_objects $driver]]] } {
+      note "context pin $name: delay cell in place"
+    } else {
+      lappend context $name
+    }
+  }
+}
+
+set repaired [expr { $before < $margin || [llength $context] > 0 }]
 if { $repaired } {
   # Delay cells and sizing on the data side only. The rows were filled before
   # routing, so the fillers make room first.
   remove_fillers
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-  repair_routed_hold $margin
+  if { [llength $context] > 0 } {
+    # One delay cell in front of each listed pin, then a route of the
+    # changed nets and a new extraction
+    set delay_cell [lindex $::env(HOLD_DELAY_CELLS) 0]
+    global_route -start_incremental
+    set touched {}
+    set new_cells {}
+    foreach name $context {
+      set pin [get_pins $name]
+      lappend touched [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      set cell [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+        -buffer_name context_hold_ -net_name context_hold_net_]
+      set inst [$block findInst [get_full_name $cell]]
+      lappend new_cells [$inst getName]
+      lappend touched [[$inst findITerm Y] getNet]
+      note "context pin $name: [$inst getName] ($delay_cell) added"
+    }
+    # Only the new cells move: every other cell is locked while they are
+    # legalized
+    set locked {}
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $touched] {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+    extract ${stem}_context
+  }
+  if { [worst min] < $margin } {
+    repair_routed_hold $margin
+  }
   extract ${stem}_after
 }
 set after [slacks after]

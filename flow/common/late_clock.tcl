@@ -31,12 +31,12 @@ proc late_clock_branch { patterns masters } {
       continue
     }
     if { [$pin getNet] eq "NULL" } {
-      utl::error FLW 960 "$name matches the later branch but its clock pin is on no net."
+      utl::error FLW 956 "$name matches the later branch but its clock pin is on no net."
     }
     dict lappend groups [[$pin getNet] getName] $pin
   }
   if { [dict size $groups] == 0 } {
-    utl::error FLW 961 "No register matches the later branch ($patterns)."
+    utl::error FLW 957 "No register matches the later branch ($patterns)."
   }
 
   set chains 0
@@ -71,5 +71,5 @@ proc late_clock_branch { patterns masters } {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
-  utl::info FLW 962 "Later clock branch: $registers registers on [dict size $groups] leaf nets, [llength $masters] buffers each."
+  utl::info FLW 958 "Later clock branch: $registers registers on [dict size $groups] leaf nets, [llength $masters] buffers each."
 }

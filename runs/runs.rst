@@ -572,6 +572,50 @@ a row covers three levels, its figures are given as slice / loop / top.
      - n/a
      - n/a
      - n/a
+   * - late-1
+     - a0b1fbc (one buffer)
+     - afc_top (outline-8's partitions)
+     - routed; sign-off slack and clocks; flat timing fast
+     - +102.9
+     - 0
+     - +13.6 alone; flat -0.53 (``chip_valid[2]``)
+     - none
+     - 0
+     - n/a
+     - n/a
+   * - late-2
+     - a0b1fbc
+     - afc_top (outline-8's partitions)
+     - routed; sign-off slack and clocks; flat timing, 3 corners
+     - +73.7
+     - 0
+     - +13.0 alone; flat +4.41 (loop's state SRAM), chip outputs over +9.27
+     - none
+     - 0
+     - n/a
+     - n/a
+   * - context-1
+     - a0b1fbc and a first context step
+     - afc_loop
+     - routed; sign-off slack
+     - +9.1 (``wd_in[126]``)
+     - 0
+     - +9.1
+     - none
+     - 0
+     - n/a
+     - n/a
+   * - context-2
+     - 9fef393
+     - afc_loop / afc_top (slice of outline-8)
+     - routed; sign-off slack and clocks; flat timing, 3 corners
+     - see rec-25 / +82.7
+     - 0
+     - flat top +9.13 (loop), chip outputs +9.69
+     - none
+     - 0
+     - n/a
+     - n/a
 
 The records: ``sizing.rst`` (synth-1, sizing-48 and the choice of USERS),
 ``place-1.rst``, ``place-2.rst``, ``route-4.rst``, ``route-7.rst``, ``signoff-1.rst``
@@ -579,4 +623,5 @@ The records: ``sizing.rst`` (synth-1, sizing-48 and the choice of USERS),
 signoff-2b, the second run of B's top, and the hand-off views), ``release-1.rst``
 (the release runs of A and B), ``hold-cells-1.rst`` (the hold cells of release 1.0 and
 the trials hold-1 to hold-10), ``release-2.rst`` (release 1.1), ``outline-1.rst`` (the
-trials outline-1 to outline-8) and ``release-3.rst`` (release 1.2).
+trials outline-1 to outline-8), ``release-3.rst`` (the first release run of 1.2) and
+``late-1.rst`` (the trials late-1, late-2, context-1 and context-2).

@@ -104,18 +104,20 @@ export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))
 export CLOCK_TRUNK_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 
-# The chip outputs' registers launch on a later branch of the tree: two clock
-# buffers after each of their leaves (late_clock.tcl). Flat, the output
+# The chip outputs' registers launch on a later branch of the tree: a BUFx2
+# and a BUFx6f after each of their leaves (late_clock.tcl). Flat, the output
 # budgets count from the mean arrival over every register of the block, and
 # the slices' 27,276 registers sit 8 to 19 ps after the top's flops behind
 # the trunk (fast corner, trial outline-8: slices 242.8 to 253.3 ps, top 234.4,
 # output registers 232.5). The outputs then missed hold by 7.2 ps in the flat
-# timing while the top alone met it. One buffer moved the output registers
-# 10.4 ps later and left -0.5 ps (trial late-1); two move them 20.6 ps and meet
-# (trial late-2), with the registers on port paths 26 ps from the top's mean at
-# the slow corner, against sign-off's 44.4 ps.
+# timing while the top alone met it. One BUFx12f moved the output registers
+# 10.4 ps later and left -0.5 ps (trial late-1); two met, but drew 0.27 mW
+# more in the top's clock (late-2, context-2); one BUFx4f met by 6.2 ps with
+# the top alone at +8.7 ps (late-3). A BUFx2 and a BUFx6f give +15.0 ps at
+# the outputs for 0.04 mW of clock, with the registers on port paths 35.5 ps
+# from the top's mean at the slow corner, against sign-off's 44.4 ps (late-4).
 export LATE_CLOCK_REGISTERS = chip_out_*
-export LATE_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export LATE_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
 # The hand-off times the top's ports from the mean insertion, which sat 3 to
 # 6 ps ahead of the reference register of the project's constraints at the fast

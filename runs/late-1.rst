@@ -7,8 +7,9 @@ the top missed hold at the chip outputs at the fast corner: -7.23 ps at
 (+12.2 ps) and under the hand-off constraints (+7.15 ps). These trials find the cause,
 move the chip outputs' registers to a later branch of the top's tree, and clear a second
 short end that the first had hidden. Trials ran on clones of the commits named, with the
-partitions of outline-8 and the top built again from the clock tree (late-1, late-2) or
-from the floorplan (context-2), on 4 threads; figures are sign-off's
+partitions of outline-8 and the top built again from the clock tree (late-1, late-2),
+the loop from routing and the top from the floorplan (context-2), or context-2's
+partitions and the top from the clock tree (late-3, late-4), on 4 threads; figures are sign-off's
 (``--only slack,clocks``) and the project's flat timing (``make flat-timing``) on each
 trial's routed layouts.
 
@@ -105,13 +106,63 @@ constraints are then read again, so the top's own reference and its repairs foll
      - +9.13 at ``u_loop/symbol_word[2][106]``; chip outputs +9.69
      - +82.7 / +14.3
      - 32.3
+   * - late-3
+     - 9fef393, one BUFx4f set on the command line
+     - BUFx4f
+     - +6.22 at ``chip_valid[15]``
+     - +71.5 / +8.7
+     - 31.0 (clock-pin slew 44.2 ps, sign-off allows 60)
+   * - late-4
+     - 9fef393 with the chain of 8b2e476 set on the command line
+     - BUFx2, BUFx6f
+     - +9.13 at ``u_loop/symbol_word[2][106]``; chip outputs +14.98
+     - +90.1 / +13.9
+     - 35.5 (clock-pin slew 31.6 ps)
+
+Late-3 and late-4 ran on context-2's partitions (below) with the top built again from
+the tree. The chain's cost, from sign-off's power at the typical workload and
+``make check-hold-cells``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - block power (mW)
+     - top's clock / combinational (mW)
+     - top's hold cells (data ends)
+     - block's hold cells (scan)
+   * - outline-8
+     - 83.467
+     - 2.333 / 0.868
+     - 699 (320)
+     - 2,377 (488)
+   * - context-2, two BUFx12f
+     - 83.791
+     - 2.598 / 0.919
+     - 993 (838)
+     - 2,672 (494)
+   * - late-3, BUFx4f
+     - 83.498
+     - 2.310 / 0.899
+     - not counted
+     - not counted
+   * - late-4, BUFx2 and BUFx6f
+     - 83.566
+     - 2.368 / 0.916
+     - 794 (659)
+     - 2,473 (509)
+
+Two BUFx12f after each of 23 leaves drew 0.27 mW of clock power. A BUFx2 driving one
+BUFx6f gives more delay for a tenth of that, and the lighter branch needed 199 fewer
+hold cells. One BUFx4f alone was cheaper still, but left the outputs at +6.2 ps flat and
+the top alone at +8.7 ps, with clock-pin slew at 44 ps. The release takes late-4's
+chain (commit 8b2e476).
 
 The later capture costs hold cells on the paths from the slices' output registers into
 ``chip_out_*``, which now capture after the slices launch: the top's hold cells that end
-on data paths went from 320 to 838, and all of the top's from 699 to 993 (context-2;
-``make check-hold-cells``), 2,672 in the block against the 5,000 allowed. Sign-off
-reads the skew among the top's flops as 63.5 ps (34.9 on outline-8), since the output
-registers now stand apart on purpose.
+on data paths went from 320 to 838 with two BUFx12f and to 659 with late-4's chain.
+Sign-off reads the skew among the top's flops as 63.5 ps at context-2 and 72.7 ps at
+late-4 (34.9 on outline-8), since the output registers now stand apart on purpose.
 
 Sign-off's clock check holds registers on port paths to 5% of the period (44.4 ps) from
 the top's mean arrival at every corner; two buffers keep them within 26.2 ps. The top's

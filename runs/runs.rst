@@ -609,9 +609,31 @@ a row covers three levels, its figures are given as slice / loop / top.
      - 9fef393
      - afc_loop / afc_top (slice of outline-8)
      - routed; sign-off slack and clocks; flat timing, 3 corners
-     - see rec-25 / +82.7
+     - +33.1 / +82.7
      - 0
      - flat top +9.13 (loop), chip outputs +9.69
+     - none
+     - 0
+     - n/a
+     - n/a
+   * - late-3
+     - 9fef393 (one BUFx4f)
+     - afc_top (context-2's partitions)
+     - routed; sign-off slack, clocks and power; flat timing fast
+     - +71.5
+     - 0
+     - +8.7 alone; flat +6.22 (``chip_valid[15]``)
+     - none
+     - 0
+     - n/a
+     - n/a
+   * - late-4
+     - 9fef393 (8b2e476's chain)
+     - afc_top (context-2's partitions)
+     - routed; sign-off slack, clocks and power; flat timing fast and typical
+     - +90.1
+     - 0
+     - +13.9 alone; flat +9.13 (loop), chip outputs +14.98
      - none
      - 0
      - n/a
@@ -624,4 +646,4 @@ signoff-2b, the second run of B's top, and the hand-off views), ``release-1.rst`
 (the release runs of A and B), ``hold-cells-1.rst`` (the hold cells of release 1.0 and
 the trials hold-1 to hold-10), ``release-2.rst`` (release 1.1), ``outline-1.rst`` (the
 trials outline-1 to outline-8), ``release-3.rst`` (the first release run of 1.2) and
-``late-1.rst`` (the trials late-1, late-2, context-1 and context-2).
+``late-1.rst`` (the trials late-1 to late-4, context-1 and context-2).

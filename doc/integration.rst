@@ -11,7 +11,7 @@ in the Lishui-AFC specification.
 Release 1.2
 -----------
 
-Release 1.2 (run release-3) is built from the same RTL as releases 1.0 and 1.1 on
+Release 1.2 (run release-4) is built from the same RTL as releases 1.0 and 1.1 on
 narrower partitions, at the specification's utilization (Lishui-AFC specification,
 section Sizes and margins). For the integrator:
 
@@ -24,6 +24,9 @@ section Sizes and margins). For the integrator:
   points of the drop analysis follow them (section Supply).
 * ``core_clk`` reaches the partitions through a fixed trunk of buffers, and the top's
   flops are clocked about as early as in release 1.0 (section Clocks).
+* The registers of the chip outputs are clocked about 20 ps after the top's other flops
+  (fast corner), so that the chip outputs hold against the block's mean clock arrival,
+  which the slices' registers set (section Clocks).
 * Every pilot port now has a buffer at its pin, as the scan and reset ports do.
 * The scan chains keep their ports and lengths. Their order inside the levels follows
   the new placement, so the tester's patterns must be generated again.
@@ -54,7 +57,7 @@ Outline and pins
 The origin is the south-west corner. Signal pins sit on the south and west edges, and
 the north and east edges have none. A south pin is a 0.024 x 0.45 um shape on M5, and
 a west pin a 0.5 x 0.024 um shape on M4. Positions are pin centers, taken from the
-final layout of release 1.2 (run release-3). South pins stay 72 nm clear of the block's
+final layout of release 1.2 (run release-4). South pins stay 72 nm clear of the block's
 M7 supply straps, whose via stacks land on M5 just above the pins' ends, so no pin
 lies under a strap pair.
 
@@ -144,10 +147,10 @@ to the clock pin of each partition, whose own tree continues inside. The port bu
 count from the mean insertion delay of the block's flops, so the SoC's flops on these
 ports should be clocked at about that delay. The table gives the insertion from the
 clock pin to the top's own flops (1,346 on ``core_clk``, 143 on ``ring_clk``), measured
-on the final layout of trial outline-8, which release 1.2 (run release-3) rebuilds, with
-sign-off's extraction and the constraints' 5% derates (``make handoff``). The early
-figures are derated down and the late ones up. The early and late means of release 1.1
-(run release-2) and release 1.0 (run release-1) follow in brackets, in that order.
+on the final layout of release 1.2 (run release-4), with sign-off's extraction and the
+constraints' 5% derates (``make handoff``). The early figures are derated down and the
+late ones up. The early and late means of release 1.1 (run release-2) and release 1.0
+(run release-1) follow in brackets, in that order.
 
 .. list-table::
    :header-rows: 1
@@ -161,47 +164,54 @@ figures are derated down and the late ones up. The early and late means of relea
      - Latest (ps)
    * - ``core_clk``
      - slow
-     - 317.7
-     - 336.9 (382.8, 339.2)
-     - 388.9 (441.0, 390.9)
-     - 403.5
+     - 312.5
+     - 346.4 (382.8, 339.2)
+     - 400.0 (441.0, 390.9)
+     - 438.8
    * - ``core_clk``
      - typical
-     - 244.5
-     - 257.9 (294.0, 261.6)
-     - 296.8 (337.4, 300.5)
-     - 309.6
+     - 238.7
+     - 264.8 (294.0, 261.6)
+     - 304.6 (337.4, 300.5)
+     - 334.0
    * - ``core_clk``
      - fast
-     - 202.8
-     - 213.2 (243.7, 217.8)
-     - 244.3 (278.7, 249.4)
-     - 256.5
+     - 197.0
+     - 218.8 (243.7, 217.8)
+     - 250.7 (278.7, 249.4)
+     - 274.7
    * - ``ring_clk``
      - slow
-     - 47.1
-     - 49.0 (50.0, 49.5)
-     - 58.9 (59.9, 59.2)
-     - 60.0
+     - 47.2
+     - 48.5 (50.0, 49.5)
+     - 58.2 (59.9, 59.2)
+     - 59.0
    * - ``ring_clk``
      - typical
-     - 36.0
-     - 37.9 (38.6, 38.3)
-     - 45.1 (45.7, 45.4)
-     - 46.2
+     - 36.1
+     - 37.5 (38.6, 38.3)
+     - 44.5 (45.7, 45.4)
+     - 45.3
    * - ``ring_clk``
      - fast
-     - 29.8
-     - 31.7 (32.2, 32.0)
-     - 37.4 (37.8, 37.6)
-     - 38.6
+     - 29.9
+     - 31.3 (32.2, 32.0)
+     - 36.8 (37.8, 37.6)
+     - 37.7
 
 Release 1.1's tree to the partitions' pins came out two levels deeper than 1.0's, and
 the top's flops, which are balanced to the partitions' registers, followed it. From
 release 1.2 a fixed trunk of buffers carries ``core_clk`` to the partitions' pins, and
-the insertion is back to about 1.0's. Sign-off reads the skew among the top's own flops
-as 23.5 ps in release 1.0, 40.3 ps in 1.1 and 34.9 ps in 1.2. Hold at the ports under
-the hand-off SDC is at least +7.15 ps in release 1.2 (``smp_pin_data[37]``, fast).
+the insertion is back to about 1.0's. The 496 registers of the chip outputs then hang
+on a later branch, a BUFx2 and a BUFx6f after each of their leaves, about 20 ps after
+the top's other flops at the fast corner: flat, the chip outputs' budgets count from
+the mean arrival over every register of the block, which the slices' 27,276 registers
+set 8 to 19 ps after the top's flops, and without the branch the chip outputs missed
+hold there by 7.2 ps. So the latest figures above are the chip outputs' registers, and
+sign-off reads the skew among the top's own flops as 72.7 ps in release 1.2 (23.5 ps in
+release 1.0, 40.3 ps in 1.1); the registers on port paths stay within 35.5 ps of the
+mean, against sign-off's 44.4 ps. Hold at the ports under the hand-off SDC is at least
++8.84 ps in release 1.2 (``ring_in_data[28]``, fast; +7.15 ps before the branch).
 
 The Liberty view carries the block's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on its clock pins. A timer applies them only to a
@@ -251,7 +261,7 @@ The static drop limit is 3% of the supply per rail. The drops of the top and of 
 partition add, so the specification gives a partition 1.0% and the top 2.0%
 (``signoff/afc_slice.limits.toml``, ``afc_loop.limits.toml`` and
 ``afc_top.limits.toml``), counted from those feed points as ideal sources. Release
-1.2 measured 0.538% in the slice, 0.733% in the loop and 1.969% in the top (release
+1.2 measured 0.538% in the slice, 0.733% in the loop and 1.970% in the top (release
 1.1: 0.784%, 0.381% and 1.906%; release 1.0: 0.782%, 0.381% and 1.907%), so the worst
 path from a feed point to a cell is 2.70% (through the loop). The 3% is taken up inside the block, so any drop in the SoC's grid down to the M8 straps comes on top of these figures and
 must be budgeted by the SoC.
@@ -386,8 +396,8 @@ files, written by ``handoff/plain_sdc.tcl``, hold plain numbers in its place.
 Each delay counts from the clock edge at the block's clock pin, and is the budget plus
 the mean insertion for an input, or minus it for an output, taking the late mean for a
 ``-max`` delay and the early mean for a ``-min`` delay. For example at the slow corner
-the sample port's ``-max 400`` becomes 400 + 388.9 = 788.9 ps and the chip port's
-``-max 311`` becomes 311 - 388.9 = -77.9 ps (release 1.2). The project's constraints
+the sample port's ``-max 400`` becomes 400 + 400.0 = 800.0 ps and the chip port's
+``-max 311`` becomes 311 - 400.0 = -89.0 ps (release 1.2). The project's constraints
 take one flop near the mean as their reference instead. At the slow corner of release
 1.0, for one port of each group, setup and hold slack under the hand-off files differed
 from those under the project's constraints by at most 28 ps; that comparison was not

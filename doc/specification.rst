@@ -326,7 +326,7 @@ the routed layout's own extraction.
    * - Level
      - Release 1.0 (run release-1)
      - Release 1.1 (run release-2)
-     - Release 1.2 (run release-3)
+     - Release 1.2 (run release-4)
      - at scan inputs, 1.0 / 1.1 / 1.2
    * - ``afc_slice``, each
      - 4,311
@@ -336,26 +336,26 @@ the routed layout's own extraction.
    * - ``afc_loop``
      - 1,194
      - 220
-     - 286
-     - 632 / 15 / 17
+     - 287
+     - 632 / 15 / 18
    * - ``afc_top``
      - 2,239
      - 587
-     - 699
-     - 335 / 16 / 95
+     - 794
+     - 335 / 16 / 115
    * - block
      - 20,677
      - 2,371
-     - 2,377
-     - 16,063 / 267 / 488
+     - 2,473
+     - 16,063 / 267 / 509
 
 The block holds at most 5,000 hold cells, at most 1,000 of them at scan inputs. The
 SRAMs did not take a hold cell on nearly every input, as the section SRAM paths
 expected: 69 chains of hold cells ended at a slice's 368 SRAM inputs and 175 at the
 loop's 552 in release 1.0, and 52 and 97 in release 1.1.
 
-With taps, spares, trees and hold cells the block places 126,394 cells in release 1.2
-(4 x 26,181 + 13,085 + 8,585) and 125,540 in release 1.1, against 144,307 in release 1.0
+With taps, spares, trees and hold cells the block places 126,541 cells in release 1.2
+(4 x 26,181 + 13,087 + 8,730) and 125,540 in release 1.1, against 144,307 in release 1.0
 and the plan's 118,000. The remaining 7% comes from ``USERS`` = 48, the least that the plan accepts, and the
 top's channel buffers; the planned sizes are the measured ones.
 
@@ -535,6 +535,16 @@ that branch took another shape on near-equal placements, so the top's flops, bal
 the partitions' registers, moved by about 25 ps from run to run (release 1.1's came out
 two levels deeper than 1.0's). With the trunk the insertion at the top's flops is the
 partitions' own plus a short, fixed path.
+
+The chip outputs' registers (``chip_out_*``) are clocked later than the top's other
+flops: after the tree stands, each of their leaves gets a BUFx2 driving a BUFx6f in
+front of them (about 20 ps later than the other flops at the fast corner). The chip outputs' budgets count from the
+block's mean clock arrival, which the slices' 27,276 registers set 8 to 19 ps after the
+top's flops, and with the outputs launched from the top's own arrival the project's flat
+timing missed hold at the chip outputs by 7.2 ps while the top alone met it
+(``runs/late-1.rst``). The later branch stays within sign-off's bound on registers of
+port paths (5% of the period from the mean) and costs hold cells on the paths from the
+slices' output registers into ``chip_out_*``, which now capture after the slices launch.
 
 ``ring_clk`` also enters on the west edge and clocks only the ring node and its reset
 synchronizer. The two clocks are asynchronous and cross only through two-flop
@@ -901,7 +911,7 @@ specification's limits hold as a goal on ``die_area_um2`` at each level (at most
    * - Level
      - Core (um), release 1.2
      - Die (um), release 1.2
-     - Utilization, routed (runs release-1, release-2, release-3)
+     - Utilization, routed (runs release-1, release-2, release-4)
    * - ``afc_slice``
      - 322.110 x 46.170
      - 323.190 x 47.250 (1.0 and 1.1: 336.096 x 47.250)

@@ -209,3 +209,6 @@ Not done
 - ``afc_top_b``'s sign-off, B's flat timing and the clock-pin slew check on 1.2's
   layouts.
 - DRC review draws of the loop and the top.
+
+Release 1.2 was then made by run release-4 (``runs/release-4.rst``), on commit 3ec0753,
+after the fixes of ``runs/late-1.rst``.

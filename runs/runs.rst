@@ -638,6 +638,61 @@ a row covers three levels, its figures are given as slice / loop / top.
      - 0
      - n/a
      - n/a
+   * - release-4
+     - 3ec0753
+     - afc_slice
+     - make signoff --release from a clean checkout, SIGNOFF PASS, every step passed
+     - +56.0
+     - 0
+     - +9.3
+     - none
+     - 0
+     - 26,181
+     - 4,652
+   * - release-4
+     - 3ec0753
+     - afc_loop
+     - as above, SIGNOFF PASS
+     - +33.1
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 13,087
+     - 2,174
+   * - release-4
+     - 3ec0753
+     - afc_top
+     - as above, SIGNOFF PASS
+     - +90.1
+     - 0
+     - +13.9
+     - none
+     - 0
+     - 8,730
+     - 1,220
+   * - release-4
+     - 3ec0753
+     - afc_loop_b / afc_top_b
+     - as above, SIGNOFF PASS at both
+     - +33.0 / +90.3
+     - 0
+     - +9.1 / +13.9
+     - none
+     - 0
+     - 13,087 / 8,730
+     - 2,174 / 1,220
+   * - release-4
+     - 3ec0753
+     - afc_slice / afc_loop / afc_top flat
+     - project's flat timing in the same run, 2 modes x 3 corners (B alike)
+     - +55.9 / +24.1 / +24.1
+     - 0
+     - +9.3 / +9.1 / +9.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records: ``sizing.rst`` (synth-1, sizing-48 and the choice of USERS),
 ``place-1.rst``, ``place-2.rst``, ``route-4.rst``, ``route-7.rst``, ``signoff-1.rst``
@@ -645,5 +700,6 @@ The records: ``sizing.rst`` (synth-1, sizing-48 and the choice of USERS),
 signoff-2b, the second run of B's top, and the hand-off views), ``release-1.rst``
 (the release runs of A and B), ``hold-cells-1.rst`` (the hold cells of release 1.0 and
 the trials hold-1 to hold-10), ``release-2.rst`` (release 1.1), ``outline-1.rst`` (the
-trials outline-1 to outline-8), ``release-3.rst`` (the first release run of 1.2) and
-``late-1.rst`` (the trials late-1 to late-4, context-1 and context-2).
+trials outline-1 to outline-8), ``release-3.rst`` (the first release run of 1.2),
+``late-1.rst`` (the trials late-1 to late-4, context-1 and context-2) and
+``release-4.rst`` (release 1.2).

@@ -30,10 +30,11 @@ the high bits select the context inside the lane.
      - ctx
      - context inside the lane, 0 to ``USERS``/4 - 1
 
-Inside a slice the local id is ``u[7:2]`` = {ctx, lane}, which is also the address of
-the slice's frequency and base SRAMs. A user whose ctx is ``USERS``/4 or more is said
-to be beyond ``USERS``. With ``USERS`` = 64 no id is beyond it. For example user 37
-(8'h25) is context 2 of lane 1 in ``u_slice1``, and its local id is 9.
+``USERS`` is 48, so the valid ids are users 0 to 191, with ctx 0 to 11. A user whose ctx
+is 12 or more (ids 192 to 255) is said to be beyond ``USERS``. Inside a slice the local
+id is ``u[7:2]`` = {ctx, lane}, which is also the address of the slice's frequency and
+base SRAMs. For example user 37 (8'h25) is context 2 of lane 1 in ``u_slice1``, and its
+local id is 9.
 
 Top-level ports
 ---------------
@@ -297,7 +298,9 @@ mask of 0. For a visited user the lane derotates, one per cycle, in this order::
 
 A six-path user takes 24 cycles. The next user, and the next pass, follow without an
 idle cycle when their fetch is ready. The buffer write of a new word takes one cycle,
-in which the lanes do not read.
+in which the lanes do not read. The next pass takes the newest word written to the chip
+buffers by the edge at which the last chip of the current pass enters derotation stage 1
+(Lishui-AFC specification, section Slice).
 
 Before it derotates a user the lane fetches the user's frequency word w and phase base
 B from the slice SRAMs (both at the local id, in one cycle). At the grant the lane
@@ -389,10 +392,14 @@ Issue
 At most one pilot issues in any three cycles. The head (the FIFO head, or the input
 register when the FIFO is empty) issues once three cycles have passed since the last
 issue and its user is not busy with a slot end. A user is busy from the issue of its
-last-of-slot pilot until that slot end's integrator is written back to STATE. A busy
-head waits, and pilots behind it wait too. A pilot that cannot issue enters the
-16-entry FIFO. If the FIFO is full the pilot is dropped and STS_OVERFLOW counts it. A
-head whose user has a restart pending is discarded and STS_DISCARD counts it.
+last-of-slot pilot until that slot end's integrator is written back to STATE. The
+write-back takes the first cycle from issue + 11 in which no pilot reads or writes
+STATE, and the user's next pilot can issue from the cycle after it. A busy head waits,
+and pilots behind it wait too. A pilot that cannot issue enters the 16-entry FIFO. If
+the FIFO is full and its head neither issues nor is discarded in that cycle, the pilot
+is dropped and STS_OVERFLOW counts it. A head whose user has a restart pending is
+discarded and STS_DISCARD counts it. Such a head is discarded in that cycle, without
+waiting for an issue slot.
 
 Pilot arithmetic
 ~~~~~~~~~~~~~~~~
@@ -579,6 +586,8 @@ Rates
        word per 585.9 cycles (3.84 Mchip/s). At full load (every user of a slice with six
        paths and two antennas) a pass takes 24 x LANE_USERS + 1 cycles, so words
        24 x LANE_USERS + 2 cycles or more apart are all served (290 cycles at 48 users).
+       A lane with no active user ends its pass in the first cycle without a buffer
+       write.
      - A lane holds the pass in progress and one waiting word. A newer word replaces the
        waiting one, the replaced pass is skipped, and the slice's STS_OVERRUN counts one
        for each lane that skips it.
@@ -589,8 +598,8 @@ Rates
        user's pilots sustained every three cycles with slot ends overflow the FIFO,
        because each pilot after a slot end waits at the head until that user's
        write-back lands.
-     - A pilot is dropped only when it cannot issue and the FIFO already holds 16. It is
-       counted in STS_OVERFLOW.
+     - A pilot is dropped only when it cannot issue and the FIFO holds 16 with its head
+       neither issuing nor discarded in that cycle. It is counted in STS_OVERFLOW.
    * - ``chip_``
      - Each output puts out at most one chip a cycle.
      - There is no back-pressure. The receiver must take all chips.
@@ -958,7 +967,8 @@ accept either outcome.
      - A normal roll reads BASE[u] and writes (B + n_end x old) mod 2^28. A restart roll
        writes 0 without a read. The roll pending flag of u clears with the write. Rolls of
        one user are done in the order queued, and a roll's read waits for the previous
-       roll of that user to write.
+       roll of that user to write. Without contention the roll writes BASE 8 cycles after
+       its update writes FREQ.
    * - Fetch made before an update
      - The fetch keeps the old word and base, and its two chips are counted in n_end, so
        the phase is continuous across the slot boundary. Whether the last fetch before
@@ -985,7 +995,8 @@ accept either outcome.
        write.
    * - Pilots closer than three cycles
      - Queued in the 16-entry FIFO and issued three cycles apart. A pilot that arrives
-       when it cannot issue and the FIFO holds 16 is dropped and counted in STS_OVERFLOW.
+       when it cannot issue, while the FIFO holds 16 and its head neither issues nor is
+       discarded, is dropped and counted in STS_OVERFLOW.
    * - Two slot ends close together
      - They are at least three cycles apart at issue and flow through the pipelined
        stages 7 to 12 in order. Each leaves one write-back in the holding register, and a
@@ -1022,10 +1033,13 @@ accept either outcome.
      - Refused with status 2 or done, either outcome. From then on it is done, or refused
        with status 3 if the node is busy. It is never lost.
    * - Ring traffic during ring reset
-     - Nothing is taken from ``ring_in`` and ``ring_out_valid`` is low. A held packet is
-       dropped. The core sees ``req`` fall and lowers ``ack``, so no handshake is left
-       half finished. Whether a write already seen by the core was performed is left
-       open, and nothing reports it.
+     - Nothing is taken from ``ring_in``. ``ring_out_valid`` is low from the fourth
+       ``ring_clk`` edge at which ``ring_rst_n`` is sampled low, since the reset passes
+       the two synchronizer flops and the distribution register first. Until then
+       ``ring_out`` carries what the node holds, undefined after power-up, and the
+       neighbour ignores it. A held packet is dropped. The core sees ``req`` fall and
+       lowers ``ack``, so no handshake is left half finished. Whether a write already
+       seen by the core was performed is left open, and nothing reports it.
    * - Ring request in the first four ring cycles after ``ring_rst_n`` rises
      - Dropped or handled, either outcome. After that, once the node has seen a cycle with
        ``ring_in_valid`` low, a request is handled, or refused with status 3 until the
@@ -1036,7 +1050,10 @@ accept either outcome.
        whose data beat does not follow in the next cycle is neither executed nor refused.
        It is passed on alone, with its hop decremented and its other fields unchanged.
    * - Samples and pilots during core reset
-     - Ignored. ``chip_valid`` is 0.
+     - Ignored. ``chip_valid`` is 0 from the fourth ``core_clk`` edge at which
+       ``core_rst_n`` is sampled low, since the reset passes the two synchronizer flops
+       and the distribution register first. Until then the chip outputs carry what the
+       pipelines hold, undefined after power-up, and the receiver ignores them.
    * - Samples and pilots just after ``core_rst_n`` rises
      - Counting ``core_clk`` edges from the first at which ``core_rst_n`` is sampled high,
        transfers are taken from edge 6 on. A transfer before that is either ignored or

@@ -55,10 +55,11 @@ top joins them.
      - sample broadcast, chip output registers, frequency update register, ring node,
        configuration block, reset synchronizers
 
-``USERS`` is the number of user contexts per slice. It is 64, and 48 to 64 is
-accepted. Each slice serves the users whose ids end in its slice number, so the block
-serves 4 x ``USERS`` users. ``core_clk`` runs the datapath and ``ring_clk`` (50 MHz,
-asynchronous) runs the ring node. The modes are functional and scan shift.
+``USERS`` is the number of user contexts per slice. It is 48, the least of the 48 to 64
+that the plan accepts (section Sizes and margins). Each slice serves the users whose ids
+end in its slice number, so the block serves 4 x ``USERS`` users. ``core_clk`` runs the
+datapath and ``ring_clk`` (50 MHz, asynchronous) runs the ring node. The modes are
+functional and scan shift.
 
 Units and pipelines
 -------------------
@@ -70,8 +71,8 @@ Each sample word (two chips, 585.9 cycles apart at 3.84 Mchip/s) is written to a
 chip buffers of a slice, so each lane has a read port of its own. The word then starts
 one pass in each lane. In a pass a lane derotates two chips for each path and antenna of
 each of its active users, one derotation a cycle, in the order given in Lishui-AFC
-interface, section Lane operation. At 16 users of six paths and two antennas a pass is
-384 derotations, 65.5% of the word period, and at ``USERS`` = 48 it is 288, or 49.2%.
+interface, section Lane operation. At 12 users of six paths and two antennas a pass is
+288 derotations, 49.2% of the word period (384, or 65.5%, at ``USERS`` = 64).
 With work queued the 16 lanes put out 16 chips a cycle. The workload run must measure at
 least 15,800 chips per 1,000 cycles under that load.
 
@@ -588,16 +589,16 @@ that rest on these views are estimates.
      - 50
      - 50
 
-At the slow corner a cycle leaves 888.9 - 27 = 862 ps after uncertainty. A read path
-holds no logic before its register, so after 30 ps of flop setup it has about
-862 - 305 - 30 = 527 ps for wire and skew. A path into an SRAM has
-862 - 59 - 70 = 733 ps for the request logic and the wire. The slice's request choice and
-the loop's write-data merge are the longest of these. At the fast corner a flop's clock
-to output is about 32 ps, short of the 58 ps that hold and its uncertainty ask for, so
-we expected nearly every SRAM input to need a hold buffer. The layouts show otherwise:
-the wire and the request logic in front of most inputs are enough, and hold cells stand
-at 52 of a slice's 368 SRAM inputs and 97 of the loop's 552 (run release-2; section
-Sizes and margins).
+The constraints round the period down to 888.8 ps, so at the slow corner a cycle leaves
+888.8 - 27 = 862 ps after uncertainty. A read path holds no logic before its register,
+so after 30 ps of flop setup it has about 862 - 305 - 30 = 527 ps for wire and skew. A
+path into an SRAM has 862 - 59 - 70 = 733 ps for the request logic and the wire. The
+slice's request choice and the loop's write-data merge are the longest of these. At the
+fast corner a flop's clock to output is about 32 ps, short of the 58 ps that hold and
+its uncertainty ask for, so we expected nearly every SRAM input to need a hold buffer.
+The layouts show otherwise: the wire and the request logic in front of most inputs are
+enough, and hold cells stand at 52 of a slice's 368 SRAM inputs and 97 of the loop's 552
+(run release-2; section Sizes and margins).
 
 Ports
 ~~~~~
@@ -611,7 +612,7 @@ Ports
      - Left inside the block at the slow corner
    * - ``pilot_*`` in
      - 356 ps
-     - 506 ps to the loop's input register, of which 50 ps is the channel wire
+     - 506 ps to the loop's input register, of which 64 ps is the south channel
    * - ``smp_*`` in
      - 400 ps
      - 462 ps to the pin register
@@ -622,11 +623,13 @@ Ports
      - 8 ns
      - 12 ns at 50 MHz
 
-Ports between two levels are registered on both sides. Inside a partition a port
-path (pin to first register, or last register to pin) gets 30% of the period, 267 ps.
-The partition is therefore constrained with input and output delays of
-862 - 267 = 595 ps, which is also what the top has for its register and wire. The loop's
-pilot ports get an input delay of 406 ps (356 ps outside plus 50 ps of channel wire).
+Ports between two levels are registered on both sides. The top's half of a crossing
+carries the long channel wire and its repeaters, so it gets 500 ps, and a partition is
+constrained with input and output delays of 500 ps. That leaves the partition
+888.8 - 500 - 27 = 361.8 ps for its own port path (pin to first register, or last
+register to pin). The loop's pilot ports come straight from the top's pins, which lie
+under the loop, and get an input delay of 420 ps (356 ps outside the block plus 64 ps
+of south channel).
 
 Resets
 ------
@@ -636,13 +639,20 @@ the partitions, which register it once more and use it as a synchronous reset. N
 has an asynchronous reset, because no ASAP7 scan flop has one. In test ``test_mode``
 selects the port reset in place of the synchronizer.
 
-A core reset alone clears all core state. Contexts become inactive, counters go
-to 0, CTRL takes its reset values, and pipelines and the pilot FIFO empty. The loop and
-slice SRAM contents stay undefined until each user is restarted. Samples and pilots are
-ignored and ``chip_valid`` is 0. The ring keeps forwarding and refuses requests for this
-instance. A ring reset alone clears the ring node and drops a request it holds. The core
-keeps its configuration and traffic goes on. Lishui-AFC interface, section Where requests
-meet, gives the outcomes at the ports during and after each reset.
+A core reset alone clears all core state. Contexts become inactive, counters go to 0,
+CTRL takes its reset values, and pipelines and the pilot FIFO empty. The loop and slice
+SRAM contents stay undefined until each user is restarted. Samples and pilots are
+ignored. The reset passes the two synchronizer flops and the distribution register
+before it reaches the output registers, so ``chip_valid`` is 0 only from the fourth
+``core_clk`` edge at which ``core_rst_n`` is sampled low. Until then the outputs carry
+what the pipelines hold, and after power-up they are undefined, so a neighbour ignores
+them until then. The ring keeps forwarding and refuses requests for this instance.
+
+A ring reset alone clears the ring node and drops a request it holds. In the same way
+``ring_out_valid`` is low only from the fourth ``ring_clk`` edge at which ``ring_rst_n``
+is sampled low, and the neighbour ignores ``ring_out`` until then. The core keeps its
+configuration and traffic goes on. Lishui-AFC interface, section Where requests meet,
+gives the outcomes at the ports during and after each reset.
 
 ``core_rst_n`` must stay low for at least 144 ``core_clk`` cycles, with both clocks
 running. It has to last until the ring node has seen it, withdrawn a held request, and

@@ -1320,7 +1320,7 @@ module afc_tb;
     start_samples(real'(24 * LANE_USERS + 2));
 
     // Saturated window. A pass takes 24 derotations a user, and two spare cycles a word keep every
-    // lane busy without skipping a pass (386 cycles at 64 users a slice).
+    // lane busy without skipping a pass (290 cycles at 48 users a slice).
     window_first = history.size() + 3;
     wait_words(window_first);
     start_cycle = history_cycle[window_first - 1];

@@ -155,6 +155,11 @@ module afc_tb;
     bit log_on;
     longint log_time [$];
     int log_index [$];
+    bit restart_open;
+    bit restart_acknowledged;
+    logic [27:0] restart_word;
+    longint restart_time;
+    int late_groups;
   endclass
 
   user_state users_state [ALL_USERS];
@@ -190,6 +195,7 @@ module afc_tb;
       users_state[u].mask = '0;
       users_state[u].groups = 0;
       users_state[u].log_on = 0;
+      users_state[u].restart_open = 0;
       for (int p = 0; p < 6; p++)
         users_state[u].delay[p] = 0;
       loop_known[u] = 0;
@@ -792,37 +798,10 @@ module afc_tb;
     list.push_back(item);
   endfunction
 
-  function automatic void evaluate_group(int lane);
-    int user;
-    int ctx;
-    user_state state;
-    int candidates [$];
-    int first;
-    int chosen;
-    bit same_pass;
-    hypothesis_t next [$];
+  // the first candidate pass whose samples fit one of the user's hypotheses, or -1
+  function automatic int match_pass(int lane, user_state state, int candidates [$], longint seen,
+                                    ref hypothesis_t next [$], output int used_index);
     hypothesis_t hypothesis;
-    longint seen;
-    int used_index;
-
-    user = lane_user[lane];
-    ctx = user >> 4;
-    state = users_state[user];
-    seen = lane_first[lane];
-    if (lane_last_word[lane] >= 0 && ctx > lane_last_ctx[lane])
-      candidates.push_back(lane_last_word[lane]);
-    first = lane_last_word[lane] + 1;
-    if (first < history.size() - 6)
-      first = history.size() - 6;
-    for (int w = first; w < history.size(); w++)
-      candidates.push_back(w);
-    if (candidates.size() == 0) begin
-      fail($sformatf("chips of user %0d on lane %0d with no sample word sent", user, lane));
-      state.broken = 1;
-      return;
-    end
-
-    chosen = -1;
     used_index = -1;
     foreach (candidates[c]) begin
       for (int x = 0; x < lane_count[lane]; x++)
@@ -845,20 +824,116 @@ module afc_tb;
           end
         end
       end
-      if (next.size() > 0) begin
-        chosen = candidates[c];
-        break;
-      end
+      if (next.size() > 0)
+        return candidates[c];
+    end
+    return -1;
+  endfunction
+
+  // A lane that waits for a roll keeps the word of the pass it has begun, however many words
+  // come meanwhile, so with long_waits the words just after the lane's last pass stay candidates
+  // while the buffer holds them.
+  bit long_waits = 1'b0;
+
+  // the user as a restart leaves it: the written word alone, phase 0 at chip 0
+  function automatic void restarted_view(user_state state);
+    state.words.delete();
+    state.word_time.delete();
+    state.words.push_back(state.restart_word);
+    state.word_time.push_back(state.restart_time);
+    state.hypotheses.delete();
+    state.hypotheses.push_back('{index: 0, phase: '0, width: '0});
+  endfunction
+
+  // A group of a user with a restart in flight shows either the phase before the restart or,
+  // from some group on, phase 0 + n x w' of the restart. Returns the pass, or -1 with the
+  // user's view unchanged.
+  function automatic int match_restarted(int lane, user_state state, int candidates [$], longint seen,
+                                         ref hypothesis_t next [$], output int used_index);
+    logic [27:0] words [$];
+    longint word_time [$];
+    hypothesis_t hypotheses [$];
+    int chosen;
+    words = state.words;
+    word_time = state.word_time;
+    hypotheses = state.hypotheses;
+    restarted_view(state);
+    chosen = match_pass(lane, state, candidates, seen, next, used_index);
+    if (chosen >= 0) begin
+      state.restart_open = 0;
+      return chosen;
+    end
+    state.words = words;
+    state.word_time = word_time;
+    state.hypotheses = hypotheses;
+    return -1;
+  endfunction
+
+  function automatic void evaluate_group(int lane);
+    int user;
+    int ctx;
+    user_state state;
+    int candidates [$];
+    int first;
+    int chosen;
+    bit same_pass;
+    hypothesis_t next [$];
+    longint seen;
+    int used_index;
+
+    user = lane_user[lane];
+    ctx = user >> 4;
+    state = users_state[user];
+    seen = lane_first[lane];
+    if (lane_last_word[lane] >= 0 && ctx > lane_last_ctx[lane])
+      candidates.push_back(lane_last_word[lane]);
+    first = lane_last_word[lane] + 1;
+    if (first < history.size() - 6)
+      first = history.size() - 6;
+    if (long_waits && lane_last_word[lane] >= 0)
+      for (int w = lane_last_word[lane] + 1; w < first && w <= lane_last_word[lane] + 3; w++)
+        if (w + 250 > history.size())
+          candidates.push_back(w);
+    for (int w = first; w < history.size(); w++)
+      candidates.push_back(w);
+    if (candidates.size() == 0) begin
+      fail($sformatf("chips of user %0d on lane %0d with no sample word sent", user, lane));
+      state.broken = 1;
+      return;
     end
 
+    chosen = -1;
+    if (state.restart_open)
+      chosen = match_restarted(lane, state, candidates, seen, next, used_index);
+    if (chosen < 0)
+      chosen = match_pass(lane, state, candidates, seen, next, used_index);
+
     if (chosen < 0) begin
-      fail($sformatf("chip group of user %0d on lane %0d matches no pass and phase", user, lane));
+      if (state.restart_open)
+        fail($sformatf("chip group of user %0d on lane %0d matches neither its phase before the restart nor 0 + n x w' after it",
+                       user, lane));
+      else
+        fail($sformatf("chip group of user %0d on lane %0d matches no pass and phase", user, lane));
       for (int x = 0; x < lane_count[lane]; x++)
         sample_of(candidates[candidates.size() - 1], state.delay[lane_path[lane][x]], lane_chip[lane][x],
                   lane_antenna[lane][x], seen, eval_sample[x], eval_known[x]);
       report_group(lane, candidates[candidates.size() - 1], state);
+      if (state.restart_open) begin
+        $display("  after the restart:");
+        restarted_view(state);
+        report_group(lane, candidates[candidates.size() - 1], state);
+      end
       state.broken = 1;
       return;
+    end
+
+    // The lane holds at most one fetch made before the update, so one group at most can
+    // still show the old phase once the write is acknowledged.
+    if (state.restart_open && state.restart_acknowledged) begin
+      state.late_groups++;
+      if (state.late_groups > 1)
+        fail($sformatf("user %0d derotates with its phase before the restart %0d groups after the FREQ write returned",
+                       user, state.late_groups));
     end
 
     same_pass = lane_last_word[lane] >= 0 && chosen == lane_last_word[lane];
@@ -992,6 +1067,7 @@ module afc_tb;
       users_state[u].off_after = 0;
       users_state[u].broken = 0;
       users_state[u].hypotheses.delete();
+      users_state[u].restart_open = 0;
       loop_known[u] = 0;
       ctx_value[u] = '0;
       for (int p = 0; p < 6; p++)

@@ -62,7 +62,7 @@
       "+test=rollover",
       "+test=fewpaths",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +next=roll_order",
       "+test=both_resets",
       "+test=overrun",
       "+test=registers",

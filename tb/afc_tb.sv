@@ -366,6 +366,7 @@ module afc_tb;
     logic [31:0] data;
     longint tx_edge;
     longint tx_cycle;
+    realtime tx_time;
     bit done;
     logic [31:0] rx_header;
     logic [31:0] rx_data;
@@ -394,6 +395,7 @@ module afc_tb;
       ring_tx_current = ring_tx_queue.pop_front();
       ring_tx_current.tx_edge = ring_cycle;
       ring_tx_current.tx_cycle = cycle;
+      ring_tx_current.tx_time = $realtime;
       if (ring_tx_current.header[31:26] == 6'd0 && ring_tx_current.header[13:12] == 2'd0 &&
           ring_tx_current.header[3:0] == 4'd7)
         freq_header_cycle = cycle;
@@ -1964,6 +1966,235 @@ module afc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // roll_order: restarts that meet a self roll
+  // ------------------------------------------------------------------
+
+  // Restart timing with no pilot in the loop. The node raises its request to the core at the
+  // fourth ring edge after the one that drives the header, and the loop takes the restart
+  // RESTART_AFTER_REQUEST cycles after the first core edge behind that ring edge, which is where
+  // the 95 or 96 cycles of RESTART_TAKEN come from. The update is in the slice's input register
+  // RESTART_TO_SLICE cycles later.
+  localparam int REQUEST_RING_EDGES = 4;
+  localparam int RESTART_AFTER_REQUEST = 5;
+  localparam int RESTART_TO_SLICE = 6;
+
+  // A word that finds the lanes of a slice idle starts their passes in the same cycle, and
+  // their next fetches are granted one a cycle in turn from GRANT_AFTER_WORD cycles after the
+  // word. A one-path user alone in its lane is therefore ready again LONE_PASS cycles after
+  // the word at the latest.
+  localparam int GRANT_AFTER_WORD = 8;
+  localparam int LONE_PASS = 11;
+
+  longint core_edge_ps;
+  longint core_edge_cycle;
+  longint core_period_ps;
+  longint ring_period_ps;
+
+  function automatic longint picoseconds(realtime value);
+    return longint'(value * 1000.0 + 0.5);
+  endfunction
+
+  // The half periods are rounded to the time precision, so the periods are measured.
+  task automatic measure_clocks();
+    longint start;
+    @(posedge ring_clk);
+    start = picoseconds($realtime);
+    repeat (10) @(posedge ring_clk);
+    ring_period_ps = (picoseconds($realtime) - start) / 10;
+    @(posedge core_clk);
+    core_edge_ps = picoseconds($realtime);
+    core_edge_cycle = cycle;
+    repeat (100) @(posedge core_clk);
+    core_period_ps = (picoseconds($realtime) - core_edge_ps) / 100;
+  endtask
+
+  // cycle of the first core rising edge after a time
+  function automatic longint core_edge_after(longint time_ps);
+    return core_edge_cycle + (time_ps - core_edge_ps) / core_period_ps + 1;
+  endfunction
+
+  // cycle in which a FREQ write's restart update is in the slice's input register
+  function automatic longint restart_at_slice(ring_packet request);
+    longint request_ps;
+    request_ps = picoseconds(request.tx_time) + REQUEST_RING_EDGES * ring_period_ps;
+    return core_edge_after(request_ps) + RESTART_AFTER_REQUEST + RESTART_TO_SLICE;
+  endfunction
+
+  // The roll tests run alone or after another test, behind a core reset.
+  task automatic roll_start();
+    if (core_rst_n !== 1'b1)
+      bench_start();
+    else begin
+      wait_quiet(200);
+      core_reset(CORE_RESET_MIN);
+    end
+    measure_clocks();
+  endtask
+
+  task automatic send_word_at(longint due, output longint sent_cycle);
+    while (cycle < due - 1)
+      @(posedge core_clk);
+    send_word(sent_cycle);
+    if (sent_cycle != due)
+      fail($sformatf("a word due in cycle %0d went in cycle %0d", due, sent_cycle));
+  endtask
+
+  // first cycles of the latest two runs of chips on each output, whoever they belong to
+  longint run_start [16];
+  longint run_previous [16];
+  logic [15:0] chip_valid_before = '0;
+
+  // Turn of each lane of a slice among the four when they ask for their fetches in the same
+  // cycle. Two words two cycles apart reach the idle lanes, and each lane starts its second
+  // pass once its fetch is ready, so the gap between its two runs of chips grows by one a turn.
+  task automatic fetch_turns(int slice, output int turn [4]);
+    longint gap [4];
+    longint least;
+    longint sent_cycle;
+    send_word(sent_cycle);
+    wait_cycles(1);
+    send_word(sent_cycle);
+    wait_cycles(60);
+    least = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (run_previous[4 * lane + slice] < sent_cycle)
+        fail($sformatf("lane output %0d did not serve two words", 4 * lane + slice));
+      gap[lane] = run_start[4 * lane + slice] - run_previous[4 * lane + slice];
+      if (least < 0 || gap[lane] < least)
+        least = gap[lane];
+    end
+    for (int lane = 0; lane < 4; lane++)
+      turn[lane] = int'(gap[lane] - least);
+  endtask
+
+  // A FREQ write of an active user, timed so that its update reaches the slice lead + 1 cycles
+  // after the grant of the fetch that takes the user to 4096 chips, its visit ROLL_PASS since
+  // the last restart. The words pause a few visits short, and once the header is on the ring
+  // the rest reach idle lanes at the cycles that this timing asks for.
+  task automatic restart_at_roll(int user, logic [27:0] word, int lead, output bit aimed);
+    user_state state;
+    ring_packet request;
+    int turn [4];
+    int visits;
+    longint arrival;
+    longint grant;
+    longint trigger;
+    longint sent_cycle;
+    state = users_state[user];
+    aimed = 0;
+    while (state.groups < ROLL_PASS - 6 && !state.broken)
+      @(posedge core_clk);
+    if (state.broken)
+      return;
+    stop_samples();
+    wait_cycles(40);
+    fetch_turns(user % 4, turn);
+    visits = state.groups;
+
+    // restart
+    request = ring_queue(1'b0, user_address(user, 7), {4'd0, word});
+    state.restart_word = word;
+    state.restart_acknowledged = 0;
+    state.late_groups = 0;
+    state.restart_open = 1;
+    wait_sent(request);
+    state.restart_time = request.tx_cycle;
+    loop_restart(user, word);
+
+    // last words
+    arrival = restart_at_slice(request);
+    grant = arrival - 1 - lead;
+    trigger = grant - GRANT_AFTER_WORD - turn[(user >> 2) % 4];
+    $display("restart of user %0d after %0d visits: header in cycle %0d, update in %0d, fetch at 4096 chips in %0d",
+             user, visits, request.tx_cycle, arrival, grant);
+    for (int n = ROLL_PASS - 1 - visits; n >= 0; n--)
+      send_word_at(trigger - (LONE_PASS + 1) * n, sent_cycle);
+    aimed = 1;
+    for (int n = 0; n < 2; n++)
+      send_word_at(sent_cycle + LONE_PASS + 1, sent_cycle);
+
+    ring_wait(request);
+    if (!request.done || request.rx_header[27:26] != 2'd1)
+      fail($sformatf("FREQ write of user %0d came back with status %0d", user, request.rx_header[27:26]));
+    state.restart_acknowledged = 1;
+  endtask
+
+  // Every listed user that is active gets at least count chip groups in the next words words,
+  // which must be on their way.
+  task automatic expect_served(int users [$], int words, int count, string when);
+    int earlier [$];
+    int least;
+    foreach (users[n])
+      earlier.push_back(users_state[users[n]].groups);
+    wait_words(history.size() + words);
+    wait_cycles(60);
+    least = words;
+    foreach (users[n]) begin
+      if (!users_state[users[n]].on || users_state[users[n]].broken)
+        continue;
+      if (users_state[users[n]].groups - earlier[n] < least)
+        least = users_state[users[n]].groups - earlier[n];
+      if (users_state[users[n]].groups - earlier[n] < count)
+        fail($sformatf("%s: user %0d got %0d chip groups in %0d words", when, users[n],
+                       users_state[users[n]].groups - earlier[n], words));
+    end
+    $display("%s: %0d chip groups or more for each user in %0d words", when, least, words);
+  endtask
+
+  task automatic test_roll_order();
+    int users [$];
+    int leads [$];
+    logic [27:0] restart_words [$];
+    bit aimed;
+    int hits;
+    int attempts;
+
+    roll_start();
+    prefill(64, 4.0);
+
+    // One one-path user in every lane, user 115 first with the words of the case that failed.
+    // The others sweep their lead from -2 to 3 cycles, and three more have lead 0.
+    users.push_back(global_user(3, 0, 7));
+    restart_words.push_back(28'(-1897469));
+    leads.push_back(0);
+    for (int lane = 0; lane < 4; lane++)
+      for (int slice = 0; slice < 4; slice++)
+        if (slice != 3 || lane != 0) begin
+          users.push_back(global_user(slice, lane, $urandom_range(LANE_USERS - 1)));
+          restart_words.push_back(random_word());
+          leads.push_back(users.size() % 6 - 2);
+        end
+    start_samples(real'(LONE_PASS));
+    user_start(users[0], 28'd2078332, 6'b000001, 60'd0);
+    for (int n = 1; n < users.size(); n++)
+      user_start(users[n], random_word(), 6'(1 << $urandom_range(5)), random_delays(40));
+
+    // The users come to 4096 chips in the order of their start, a few hundred cycles apart.
+    hits = 0;
+    attempts = 0;
+    foreach (users[n]) begin
+      restart_at_roll(users[n], restart_words[n], leads[n], aimed);
+      attempts += int'(aimed);
+      hits += int'(aimed && leads[n] == 0);
+      start_samples(real'(LONE_PASS));
+    end
+    $display("%0d of %0d restarts were timed to reach the slice one cycle after the fetch at 4096 chips", hits,
+             attempts);
+    if (hits == 0)
+      fail("no restart was timed to meet a self roll");
+
+    // every user served, each with the phase of its restart
+    expect_served(users, 40, 32, "after the restarts");
+    stop_samples();
+    wait_cycles(100);
+    foreach (users[n])
+      if (users_state[users[n]].restart_open && !users_state[users[n]].broken)
+        fail($sformatf("user %0d showed no chip group after its restart", users[n]));
+    expect_words(0, ALL_USERS);
+    check_counters("roll_order");
+  endtask
+
+  // ------------------------------------------------------------------
   // fewpaths: single-path users with frequent updates
   // ------------------------------------------------------------------
 
@@ -2718,6 +2949,19 @@ module afc_tb;
   // Main
   // ------------------------------------------------------------------
 
+  // The bench has twelve runs, so a roll test follows another test in the same run (+next=NAME).
+  task automatic next_test(string name);
+    case (name)
+      "roll_order": test_roll_order();
+      default: fail($sformatf("no test named %s to follow", name));
+    endcase
+    foreach (ring_pending[tag])
+      fail($sformatf("ring packet %08x never came back", ring_pending[tag].header));
+    for (int k = 0; k < 16; k++)
+      if (lane_in_group[k])
+        fail($sformatf("lane %0d stopped inside a chip group of user %0d", k, lane_user[k]));
+  endtask
+
   initial begin
     longint limit;
     if (!$value$plusargs("test=%s", test_name))
@@ -2737,6 +2981,7 @@ module afc_tb;
       "pilots": test_pilots();
       "restart": test_restart();
       "rollover": test_rollover();
+      "roll_order": test_roll_order();
       "fewpaths": test_fewpaths();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
@@ -2751,9 +2996,21 @@ module afc_tb;
     for (int k = 0; k < 16; k++)
       if (lane_in_group[k])
         fail($sformatf("lane %0d stopped inside a chip group of user %0d", k, lane_user[k]));
+    if ($value$plusargs("next=%s", test_name))
+      next_test(test_name);
     $display("%0d chips, %0d checked, %0d read unknown samples, %0d groups (%0d with a phase spread over a step), %0d frequency updates, %0d cycles",
              chips_total, chips_checked, chips_unknown, groups_checked, wide_groups, loop_updates, cycle);
     finish_bench();
+  end
+
+  // Kept after the main block, so that the processes above keep their random seeds.
+  always @(posedge core_clk) begin
+    for (int k = 0; k < 16; k++)
+      if (chip_valid[k] === 1'b1 && chip_valid_before[k] !== 1'b1) begin
+        run_previous[k] = run_start[k];
+        run_start[k] = cycle;
+      end
+    chip_valid_before = chip_valid;
   end
 
 endmodule

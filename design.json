@@ -61,7 +61,7 @@
       "+test=restart",
       "+test=rollover",
       "+test=fewpaths",
-      "+test=core_reset",
+      "+test=core_reset +next=roll_queue",
       "+test=ring_reset +next=roll_order",
       "+test=both_resets",
       "+test=overrun",

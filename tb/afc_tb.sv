@@ -2195,6 +2195,90 @@ module afc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // roll_queue: more rolls at once than the roll queue holds
+  // ------------------------------------------------------------------
+
+  // A pass of four one-path users in each lane of a slice takes 36 cycles, since a lane asks
+  // for its next user's fetch only once the current one starts.
+  localparam int CROWDED_PASS = 36;
+
+  // Sixteen one-path users of a slice start in the same pass, so that all sixteen reach 4096
+  // chips in the same pass. Four slot ends of the slice's users follow that pass's word.
+  task automatic crowded_rolls(int slice);
+    int crowded [$];
+    int first_word;
+    longint sent_cycle;
+    for (int ctx = 0; ctx < 4; ctx++)
+      for (int lane = 0; lane < 4; lane++) begin
+        crowded.push_back(global_user(slice, lane, ctx));
+        user_start(crowded[crowded.size() - 1], random_word(), 6'(1 << $urandom_range(5)), 60'd0);
+      end
+    first_word = history.size();
+    start_samples(real'(CROWDED_PASS));
+    wait_words(first_word + ROLL_PASS + 1);
+    sent_cycle = history_cycle[first_word + ROLL_PASS];
+    while (cycle < sent_cycle + 2)
+      @(posedge core_clk);
+    for (int lane = 0; lane < 4; lane++)
+      pilot(global_user(slice, lane, 1), $urandom_range(5), $urandom_range(1), 1'b1, 1'b0, random_symbol(),
+            random_symbol());
+    pilot_idle();
+    expect_served(crowded, 40, 32, "sixteen self rolls and four slot ends in one pass");
+    stop_samples();
+  endtask
+
+  // One one-path user in each lane of a slice. Once they are four visits short of 4096 chips,
+  // slot ends of the slice's twelve other users every third cycle keep its roll queue full.
+  task automatic starved_rolls(int slice, int burst);
+    int lonely [$];
+    int least;
+    for (int lane = 0; lane < 4; lane++) begin
+      lonely.push_back(global_user(slice, lane, 0));
+      user_start(lonely[lane], random_word(), 6'(1 << $urandom_range(5)), 60'd0);
+    end
+    start_samples(9.0);
+    do begin
+      @(posedge core_clk);
+      least = ROLL_PASS;
+      foreach (lonely[n])
+        if (users_state[lonely[n]].groups < least)
+          least = users_state[lonely[n]].groups;
+    end while (least < ROLL_PASS - 3);
+
+    traffic_users.delete();
+    for (int ctx = 1; ctx < 4; ctx++)
+      for (int lane = 0; lane < 4; lane++)
+        traffic_users.push_back(global_user(slice, lane, ctx));
+    pilots_run = 1'b1;
+    fork
+      slot_end_traffic(3);
+    join_none
+    wait_cycles(burst);
+    pilots_run = 1'b0;
+    wait_cycles(20);
+    expect_served(lonely, 40, 32, "slot ends every third cycle");
+    stop_samples();
+  endtask
+
+  task automatic test_roll_queue();
+    roll_start();
+    long_waits = 1'b1;
+    prefill(64, 4.0);
+    crowded_rolls(1);
+    wait_quiet(200);
+    expect_words(0, ALL_USERS);
+    check_counters("sixteen self rolls", 1 << 16);
+
+    // A 500-cycle burst fails as a 2000-cycle one does, and costs a quarter of the time.
+    core_reset(CORE_RESET_MIN);
+    prefill(64, 4.0);
+    starved_rolls(2, 500);
+    wait_quiet(200);
+    expect_words(0, ALL_USERS);
+    check_counters("slot ends every third cycle", 1 << 16);
+  endtask
+
+  // ------------------------------------------------------------------
   // fewpaths: single-path users with frequent updates
   // ------------------------------------------------------------------
 
@@ -2953,6 +3037,7 @@ module afc_tb;
   task automatic next_test(string name);
     case (name)
       "roll_order": test_roll_order();
+      "roll_queue": test_roll_queue();
       default: fail($sformatf("no test named %s to follow", name));
     endcase
     foreach (ring_pending[tag])
@@ -2982,6 +3067,7 @@ module afc_tb;
       "restart": test_restart();
       "rollover": test_rollover();
       "roll_order": test_roll_order();
+      "roll_queue": test_roll_queue();
       "fewpaths": test_fewpaths();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();

@@ -114,7 +114,7 @@ $(addprefix equiv-,$(SYNTH_LEVELS)): equiv-%: $(SYNTH_DIR)/$$*/$$*.v
 TEST ?= workload
 SEED ?= 1
 SIM_MODELS = $(patsubst $(PROJECT_ROOT)/%,%,$(wildcard $(PROJECT_ROOT)/tb/models/*.sv))
-TESTS = workload tracking pilots restart rollover fewpaths core_reset ring_reset both_resets overrun registers
+TESTS = workload tracking pilots restart rollover fewpaths core_reset ring_reset both_resets overrun registers roll_order roll_queue
 
 sim:
 	mkdir -p $(SIM_DIR)

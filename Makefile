@@ -16,6 +16,7 @@ include $(PROJECT_ROOT)/handoff/handoff.mk
 include $(PROJECT_ROOT)/eco/sources.mk
 include $(PROJECT_ROOT)/eco/layout.mk
 include $(PROJECT_ROOT)/eco/checks.mk
+include $(PROJECT_ROOT)/formal/formal.mk
 .DEFAULT_GOAL := help
 
 SIGNOFF ?= signoff

@@ -305,9 +305,10 @@ buffers by the edge at which the last chip of the current pass enters derotation
 Before it derotates a user the lane fetches the user's frequency word w and phase base
 B from the slice SRAMs (both at the local id, in one cycle). At the grant the lane
 takes n = n_u and sets n_u to n_u + 2. If n_u + 2 reaches 4096, the lane instead sets
-n_u to 0 and queues a self roll of the user with n_end = 4096 and the old word w. The
-lane does not start a user before its w and B are fetched and its phases are ready, and
-it does not request a fetch for a user whose roll is pending. It fetches the next user
+n_u to 0 and queues a self roll of the user with n_end = 4096 and the old word w. Such a
+fetch is granted only while the slice's roll queue is empty, and the lane waits for it
+meanwhile. The lane does not start a user before its w and B are fetched and its phases
+are ready, and it does not request a fetch for a user whose roll is pending. It fetches the next user
 while it derotates the current one.
 
 Arithmetic
@@ -956,19 +957,22 @@ accept either outcome.
      - The write takes the cycle after the slice input register, and lane reads wait
        for that cycle.
    * - Slice FREQ and BASE pair, several requests in one cycle
-     - One operation a cycle on the pair. The order is (1) loop update write of FREQ,
-       which is never refused, (2) roll write of BASE, (3) roll read of BASE, (4) lane
-       fetch, round robin among the four lanes. A refused request retries the next cycle.
+     - One operation a cycle on each SRAM. FREQ takes the loop's update write, which is
+       never refused, and BASE takes a roll write, or else a roll read, in the same
+       cycle. A lane fetch reads both SRAMs, so it takes a cycle with no update write, no
+       roll write and no roll read waiting, round robin among the four lanes. A refused
+       request retries the next cycle.
    * - Frequency update for user u
      - FREQ[u] takes the new word. In the same cycle the owning lane takes n_end = n_u,
        counting any fetch granted up to that cycle, sets n_u to 0, sets the roll pending
        flag and queues a roll (u, n_end, frq_old, frq_restart).
    * - Roll of user u
      - A normal roll reads BASE[u] and writes (B + n_end x old) mod 2^28. A restart roll
-       writes 0 without a read. The roll pending flag of u clears with the write. Rolls of
-       one user are done in the order queued, and a roll's read waits for the previous
-       roll of that user to write. Without contention the roll writes BASE 8 cycles after
-       its update writes FREQ.
+       writes 0, and the rolls of u queued before it that have not written are dropped,
+       since their result would be overwritten. The roll pending flag of u clears with
+       the write. Rolls of one user are done in the order queued, and a roll's read waits
+       for the previous roll of that user to write. Without contention the roll writes
+       BASE 7 cycles after its update writes FREQ.
    * - Fetch made before an update
      - The fetch keeps the old word and base, and its two chips are counted in n_end, so
        the phase is continuous across the slot boundary. Whether the last fetch before

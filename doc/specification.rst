@@ -77,8 +77,8 @@ With work queued the 16 lanes put out 16 chips a cycle. The workload run must me
 least 15,800 chips per 1,000 cycles under that load.
 
 Before it derotates a user the lane fetches the user's word and base. One phase pipeline
-serves the four lanes and the roll unit, since at most one read reaches the word and base
-SRAMs in a cycle.
+serves the four lanes and the roll unit, since at most one fetch or roll read starts in a
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -126,11 +126,29 @@ its fetch rather than start a user with stale data.
 
 The roll unit keeps each user's phase continuous across a slot boundary. A frequency
 update makes the owning lane note how many chips it has derotated in the slot (n_end)
-and queue a roll, which moves the base forward by n_end chips at the old word. The unit
-has a queue of at least four and holds no more than one roll of a user in flight. It
-needs two accesses per user per slot, which is a negligible load. A lane also rolls a
-user by itself after 4096 chips, which keeps the 13-bit chip count from wrapping when a
-user's updates stop.
+and queue a roll, which moves the base forward by n_end chips at the old word. A lane
+also rolls a user by itself after 4096 chips, which keeps the 13-bit chip count from
+wrapping when a user's updates stop. A roll takes a base read, five pipeline cycles and
+a base write, and a roll's read waits until the same user's previous roll has written.
+A restart roll writes 0, so it drops the user's rolls that have not written yet.
+
+Updates cannot be refused, so the unit must always have room for them. The loop's write
+uses the frequency SRAM alone, and the unit reads and writes the base SRAM in the same
+cycle, ahead of the lanes. The loop sends at most one slot-end update in three cycles
+and a restart at most once in about 45 (one ring packet), and a roll takes two base
+cycles, so the unit serves updates faster than they come. Self rolls are the ones that
+can wait: the slice grants a fetch that would queue one only while the roll queue is
+empty. A roll of one user behind another still waits up to six cycles at the head, so
+the queue has six entries. A self roll costs the lanes a few cycles once every 4096
+chips of a user.
+
+``make prove-roll-queue`` proves that no roll finds the queue full. It drives the roll
+unit alone with any traffic that keeps these rates: slot-end updates at least three
+cycles apart, a restart at least 40 cycles after the last, a slot end of a user at least
+12 cycles after any update of that user and a restart at least two, and self rolls only
+as the slice grants them, for users without a roll pending. The proof uses 16 user ids,
+more than the queue and the pipeline can hold at once. With slot ends allowed in
+consecutive cycles the proof must fail (``make prove-roll-queue-selftest``).
 
 Loop partition
 ~~~~~~~~~~~~~~
@@ -906,10 +924,10 @@ channel and a fixed update delay of 256 chips.
 Status
 ------
 
-The RTL is frozen at commit 07b112f. Its last change was the latency assertions of the
-design review's R10, which add no logic (the synthesized netlists stayed the same byte
-for byte). A later RTL change needs a reason from a
-report, a review or a failing test, and is recorded in the runs table.
+The RTL was frozen at commit 07b112f, after the latency assertions of the design
+review's R10. Its one change since is the slice's roll unit, for two
+failing cases at the ports (run roll-1 in the runs table). A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded in the runs table.
 
 The frozen netlists and the utilization targets give these outlines, which the
 specification's limits hold as a goal on ``die_area_um2`` at each level (at most

@@ -1,8 +1,9 @@
 // Derotation slice: four lanes, the shared frequency and base memories, the roll unit and configuration
 // Each sample word is written to the chip buffers of all four lanes, which then derotate their
 // own users. The frequency word and phase base of the slice's users sit in two small memories
-// shared by the lanes, with one access a cycle in a fixed order: the loop's frequency write, a
-// base write, a roll read, then the lane fetches in turn.
+// shared by the lanes. The loop's frequency write comes first at the frequency memory and the
+// roll unit's base write and read at the base memory, and the lane fetches, which take both,
+// have the cycles that are left.
 module afc_slice #(
   parameter int USERS = afc_pkg::USERS
 ) (
@@ -202,19 +203,18 @@ module afc_slice #(
   // roll unit
   logic        roll_read_req;
   logic        roll_read_grant;
+  logic        self_grant;
+  logic        self_room;
   logic [5:0]  roll_read_user;
   logic [11:0] roll_read_pairs;
   logic [27:0] roll_read_old;
   logic        roll_read_restart;
-  logic        roll_write_req;
   logic        roll_write_grant;
   logic [5:0]  roll_write_user;
   logic [27:0] roll_write_base;
   logic        self_valid;
   logic [5:0]  self_user;
   logic [27:0] self_old;
-  logic        roll_valid;
-  logic [5:0]  roll_user;
   logic [27:0] roll_base;
 
   afc_slice_roll u_roll (
@@ -228,16 +228,15 @@ module afc_slice #(
     .update_pairs   (update_pairs[frq_user_q[1:0]]),
     .update_old     (frq_old_q),
     .update_restart (frq_restart_q),
+    .self_grant     (self_grant),
+    .self_room      (self_room),
     .read_req       (roll_read_req),
     .read_grant     (roll_read_grant),
     .read_user      (roll_read_user),
     .read_pairs     (roll_read_pairs),
     .read_old       (roll_read_old),
     .read_restart   (roll_read_restart),
-    .result_valid   (roll_valid),
-    .result_user    (roll_user),
     .result_base    (roll_base),
-    .write_req      (roll_write_req),
     .write_grant    (roll_write_grant),
     .write_user     (roll_write_user),
     .write_base     (roll_write_base),
@@ -245,23 +244,24 @@ module afc_slice #(
     .clear_user     (clear_user)
   );
 
-  // memory access order: frequency write, base write, roll read, lane fetch
+  // lane fetches in the cycles that the frequency write and the rolls leave
+  // A fetch that would queue a self roll waits while the roll queue is busy.
   logic       lane_slot;
+  logic [3:0] fetch_ready;
   logic [1:0] last_lane;
   logic [1:0] grant_lane;
   logic       lane_granted;
   logic [5:0] fetch_user;
 
-  assign roll_write_grant = roll_write_req && !frq_valid_q;
-  assign roll_read_grant = roll_read_req && !frq_valid_q && !roll_write_req;
-  assign lane_slot = !frq_valid_q && !roll_write_req && !roll_read_req;
+  assign lane_slot = !frq_valid_q && !roll_write_grant && !roll_read_req;
+  assign fetch_ready = fetch_req & (~fetch_self_roll | {4{self_room}});
 
   // round robin, starting after the lane granted last
   always_comb begin
     lane_granted = 1'b0;
     grant_lane = '0;
     for (int i = 4; i >= 1; i--) begin
-      if (fetch_req[2'(last_lane + 2'(i))]) begin
+      if (fetch_ready[2'(last_lane + 2'(i))]) begin
         lane_granted = 1'b1;
         grant_lane = 2'(last_lane + 2'(i));
       end
@@ -282,6 +282,7 @@ module afc_slice #(
   end
 
   assign fetch_user = {fetch_ctx[grant_lane], grant_lane};
+  assign self_grant = lane_slot && lane_granted && fetch_self_roll[grant_lane];
 
   // frequency and base memories
   logic [27:0] freq_rdata;
@@ -325,8 +326,6 @@ module afc_slice #(
     .self_valid      (self_valid),
     .self_user       (self_user),
     .self_old        (self_old),
-    .roll_valid      (roll_valid),
-    .roll_user       (roll_user),
     .roll_base       (roll_base),
     .fetch_done      (fetch_done),
     .fetch_trig      (fetch_trig)

@@ -19,14 +19,12 @@ module afc_slice_phase (
   input  logic [27:0]  freq_rdata,
   input  logic [27:0]  base_rdata,
 
-  // self roll of a lane fetch that reached 4096 chips
+  // self roll of a lane fetch that reached 4096 chips, the cycle after its grant
   output logic         self_valid,
   output logic [5:0]   self_user,
   output logic [27:0]  self_old,
 
-  // rolled base
-  output logic         roll_valid,
-  output logic [5:0]   roll_user,
+  // rolled base, five cycles after the roll's start
   output logic [27:0]  roll_base,
 
   // phases of a lane fetch, {sin 1, cos 1, sin 0, cos 0}, each {negative, magnitude}
@@ -61,13 +59,17 @@ module afc_slice_phase (
     request_old <= start_old;
   end
 
+  // The self roll is queued from here, with the word at the memory's output, so that it is
+  // ahead of an update that reaches the roll unit in the cycle after the grant.
+  assign self_valid = request_valid && request_self_roll && !request_roll;
+  assign self_user = request_user;
+  assign self_old = freq_rdata;
+
   // memory output register
   logic        read_valid;
   logic        read_roll;
   logic        read_restart;
-  logic        read_self_roll;
   logic [1:0]  read_lane;
-  logic [5:0]  read_user;
   logic [11:0] read_pairs;
   logic [27:0] read_old;
   logic [27:0] read_freq;
@@ -83,9 +85,7 @@ module afc_slice_phase (
   always_ff @(posedge clk) begin
     read_roll <= request_roll;
     read_restart <= request_restart;
-    read_self_roll <= request_self_roll;
     read_lane <= request_lane;
-    read_user <= request_user;
     read_pairs <= request_pairs;
     read_old <= request_old;
     if (request_valid) begin
@@ -94,9 +94,6 @@ module afc_slice_phase (
     end
   end
 
-  assign self_valid = read_valid && read_self_roll && !read_roll;
-  assign self_user = read_user;
-  assign self_old = read_freq;
 
   // word select
   // The roll's old word is chosen here, a stage ahead of the multiply, so that the select and
@@ -104,7 +101,6 @@ module afc_slice_phase (
   logic        select_valid;
   logic        select_roll;
   logic [1:0]  select_lane;
-  logic [5:0]  select_user;
   logic [11:0] select_pairs;
   logic [27:0] select_word;
   logic [27:0] select_base;
@@ -119,7 +115,6 @@ module afc_slice_phase (
   always_ff @(posedge clk) begin
     select_roll <= read_roll;
     select_lane <= read_lane;
-    select_user <= read_user;
     select_pairs <= read_pairs;
     select_word <= read_roll ? read_old : read_freq;
     select_base <= read_restart ? 28'd0 : read_base;
@@ -147,7 +142,6 @@ module afc_slice_phase (
   logic        product_valid;
   logic        product_roll;
   logic [1:0]  product_lane;
-  logic [5:0]  product_user;
   logic [27:0] product_word;
   logic [27:0] product_sum;
   logic [27:0] product_carry;
@@ -162,7 +156,6 @@ module afc_slice_phase (
   always_ff @(posedge clk) begin
     product_roll <= select_roll;
     product_lane <= select_lane;
-    product_user <= select_user;
     product_word <= select_word;
     product_sum <= terms[TERMS - 2];
     product_carry <= terms[TERMS - 1];
@@ -172,7 +165,6 @@ module afc_slice_phase (
   logic        phase_valid;
   logic        phase_roll;
   logic [1:0]  phase_lane;
-  logic [5:0]  phase_user;
   logic [27:0] phase0;
   logic [7:0]  phase0_mirror;
   logic [9:0]  phase1_index;
@@ -197,15 +189,12 @@ module afc_slice_phase (
   always_ff @(posedge clk) begin
     phase_roll <= product_roll;
     phase_lane <= product_lane;
-    phase_user <= product_user;
     phase0 <= sum0;
     phase0_mirror <= ~sum0[25:18];
     phase1_index <= sum1[27:18];
     phase1_mirror <= ~sum1[25:18];
   end
 
-  assign roll_valid = phase_valid && phase_roll;
-  assign roll_user = phase_user;
   assign roll_base = phase0;
 
   // sine and cosine register

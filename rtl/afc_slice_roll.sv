@@ -1,8 +1,10 @@
 // Base roll unit: queue of pending rolls, their reads through the phase pipeline and the base writes
-// A roll waits in a four-entry queue until the base memory is free for its read and no earlier
+// A roll waits in a six-entry queue until the base memory is free for its read and no earlier
 // roll of the same user is still on its way. The phase pipeline then forms B + n_end * old, and
-// the result waits in a three-entry write queue. At most three rolls are past the queue at once.
-// A restart roll goes the same way, with base and count taken as zero. Counts are in chip pairs.
+// the result is written back as it comes out. A restart roll goes the same way, with base
+// and count taken as zero, and drops the user's earlier rolls that have not written, since it
+// overwrites their result. Counts are in chip pairs. The unit owns the base memory's read and
+// write ahead of the lanes, since the loop's frequency write takes the other memory.
 module afc_slice_roll (
   input  logic         clk,
   input  logic         reset,
@@ -17,22 +19,23 @@ module afc_slice_roll (
   input  logic [27:0]  update_old,
   input  logic         update_restart,
 
-  // base read, granted after the frequency write and the base write
+  // lane fetches that would queue a self roll
+  input  logic         self_grant,
+  output logic         self_room,
+
+  // base read
   output logic         read_req,
-  input  logic         read_grant,
+  output logic         read_grant,
   output logic [5:0]   read_user,
   output logic [11:0]  read_pairs,
   output logic [27:0]  read_old,
   output logic         read_restart,
 
-  // result from the phase pipeline
-  input  logic         result_valid,
-  input  logic [5:0]   result_user,
+  // result from the phase pipeline, five cycles after the read grant
   input  logic [27:0]  result_base,
 
-  // base write, granted after the frequency write
-  output logic         write_req,
-  input  logic         write_grant,
+  // base write
+  output logic         write_grant,
   output logic [5:0]   write_user,
   output logic [27:0]  write_base,
 
@@ -41,52 +44,66 @@ module afc_slice_roll (
   output logic [5:0]   clear_user
 );
 
-  localparam int QUEUE_DEPTH = 4;
-  localparam int WRITE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 6;
+  localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
+  localparam int FILL_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  // A self roll is let in only while no roll waits, counting one granted but not yet queued,
+  // so that updates, which cannot be refused, always find room.
+  localparam int SELF_LIMIT = 0;
 
   // pending queue
   logic [5:0]  queue_user [QUEUE_DEPTH];
   logic [11:0] queue_pairs [QUEUE_DEPTH];
   logic [27:0] queue_old [QUEUE_DEPTH];
   logic        queue_restart [QUEUE_DEPTH];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
-  logic [2:0]  queue_fill;
+  logic [INDEX_BITS-1:0] queue_head;
+  logic [INDEX_BITS-1:0] queue_tail;
+  logic [FILL_BITS-1:0]  queue_fill;
   logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [QUEUE_DEPTH-1:0] queue_dropped;
   logic [QUEUE_DEPTH-1:0] queue_load_self;
   logic [QUEUE_DEPTH-1:0] queue_load_update;
-  logic [1:0]  slot_first;
-  logic [1:0]  slot_second;
-  logic        update_slot_second;
-  logic [2:0]  queue_fill_next;
-  logic        self_accept;
-  logic        update_accept;
+  logic [INDEX_BITS-1:0] slot_first;
+  logic [INDEX_BITS-1:0] slot_second;
+  logic [INDEX_BITS-1:0] slot_after;
+  logic [FILL_BITS-1:0]  queue_fill_next;
+  logic        restart;
+  logic        head_dropped;
+  logic        head_leaves;
+
+  assign restart = update_valid && update_restart;
+  function automatic logic [INDEX_BITS-1:0] following(logic [INDEX_BITS-1:0] index);
+    return index == INDEX_BITS'(QUEUE_DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
 
   assign slot_first = queue_tail;
-  assign slot_second = slot_first + 2'd1;
-  assign self_accept = self_valid && queue_fill < 3'(QUEUE_DEPTH);
-  assign update_slot_second = self_accept;
-  assign update_accept = update_valid && (self_accept ? queue_fill < 3'(QUEUE_DEPTH - 1) : queue_fill < 3'(QUEUE_DEPTH));
-  assign queue_fill_next = queue_fill + 3'(self_accept) + 3'(update_accept) - 3'(read_grant);
+  assign slot_second = following(slot_first);
+  assign slot_after = self_valid && update_valid ? following(slot_second) : (self_valid || update_valid ? slot_second : slot_first);
+  assign head_dropped = queue_fill != '0 && queue_dropped[queue_head];
+  assign head_leaves = read_grant || head_dropped;
+  assign queue_fill_next = queue_fill + FILL_BITS'(self_valid) + FILL_BITS'(update_valid) - FILL_BITS'(head_leaves);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_head <= '0;
       queue_tail <= '0;
       queue_fill <= '0;
+      self_room <= 1'b0;
     end
     else begin
       queue_fill <= queue_fill_next;
-      queue_tail <= queue_tail + 2'(self_accept) + 2'(update_accept);
-      if (read_grant)
-        queue_head <= queue_head + 2'd1;
+      queue_tail <= slot_after;
+      if (head_leaves)
+        queue_head <= following(queue_head);
+      self_room <= queue_fill_next + FILL_BITS'(self_grant) <= FILL_BITS'(SELF_LIMIT);
     end
   end
 
   always_comb begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      queue_load_self[e] = self_accept && slot_first == 2'(e);
-      queue_load_update[e] = update_accept && (update_slot_second ? slot_second : slot_first) == 2'(e);
+      queue_load_self[e] = self_valid && slot_first == INDEX_BITS'(e);
+      queue_load_update[e] = update_valid && (self_valid ? slot_second : slot_first) == INDEX_BITS'(e);
     end
   end
 
@@ -97,8 +114,21 @@ module afc_slice_roll (
         queue_valid[e] <= 1'b0;
       else if (queue_load_self[e] || queue_load_update[e])
         queue_valid[e] <= 1'b1;
-      else if (read_grant && queue_head == 2'(e))
+      else if (head_leaves && queue_head == INDEX_BITS'(e))
         queue_valid[e] <= 1'b0;
+    end
+  end
+
+  // A restart marks the user's waiting rolls, a self roll queued beside it included. They
+  // leave the queue without a read when they reach the head.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (queue_load_self[e])
+        queue_dropped[e] <= restart && self_user == update_user;
+      else if (queue_load_update[e])
+        queue_dropped[e] <= 1'b0;
+      else if (restart && queue_valid[e] && queue_user[e] == update_user)
+        queue_dropped[e] <= 1'b1;
     end
   end
 
@@ -119,7 +149,7 @@ module afc_slice_roll (
     end
   end
 
-  // rolls in the phase pipeline, request to result
+  // rolls in the phase pipeline, request to result; a restart drops the user's
   localparam int FLIGHT_DEPTH = 5;
 
   logic [FLIGHT_DEPTH-1:0] flight_valid;
@@ -128,8 +158,11 @@ module afc_slice_roll (
   always_ff @(posedge clk) begin
     if (reset)
       flight_valid <= '0;
-    else
-      flight_valid <= {flight_valid[FLIGHT_DEPTH-2:0], read_grant};
+    else begin
+      flight_valid[0] <= read_grant && !queue_dropped[queue_head] && !(restart && read_user == update_user);
+      for (int s = 1; s < FLIGHT_DEPTH; s++)
+        flight_valid[s] <= flight_valid[s - 1] && !(restart && flight_user[s - 1] == update_user);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -139,39 +172,14 @@ module afc_slice_roll (
     end
   end
 
-  // write queue
-  logic [5:0]  write_queue_user [WRITE_DEPTH];
-  logic [27:0] write_queue_base [WRITE_DEPTH];
-  logic [1:0]  write_fill;
-
-  assign write_req = write_fill != 2'd0;
-  assign write_user = write_queue_user[0];
-  assign write_base = write_queue_base[0];
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      write_fill <= '0;
-    else
-      write_fill <= write_fill + 2'(result_valid) - 2'(write_grant);
-  end
-
-  // Entry 0 is the head. A result lands behind the entries that stay.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < WRITE_DEPTH; e++) begin
-      if (result_valid && 2'(e) == write_fill - 2'(write_grant)) begin
-        write_queue_user[e] <= result_user;
-        write_queue_base[e] <= result_base;
-      end
-      else if (write_grant && e < WRITE_DEPTH - 1) begin
-        write_queue_user[e] <= write_queue_user[e + 1];
-        write_queue_base[e] <= write_queue_base[e + 1];
-      end
-    end
-  end
+  // Base write of the result, ahead of every other base access. A restart in this cycle
+  // comes after the write, so the write stands.
+  assign write_grant = flight_valid[FLIGHT_DEPTH-1];
+  assign write_user = flight_user[FLIGHT_DEPTH-1];
+  assign write_base = result_base;
 
   // issue of the queue head
-  logic       head_blocked;
-  logic [2:0] rolls_out;
+  logic head_blocked;
 
   assign read_user = queue_user[queue_head];
   assign read_pairs = queue_restart[queue_head] ? 12'd0 : queue_pairs[queue_head];
@@ -180,32 +188,24 @@ module afc_slice_roll (
 
   always_comb begin
     head_blocked = 1'b0;
-    for (int s = 0; s < FLIGHT_DEPTH; s++) begin
+    for (int s = 0; s < FLIGHT_DEPTH - 1; s++) begin
       if (flight_valid[s] && flight_user[s] == read_user)
         head_blocked = 1'b1;
-    end
-    for (int e = 0; e < WRITE_DEPTH; e++) begin
-      if (2'(e) < write_fill && write_queue_user[e] == read_user)
-        head_blocked = 1'b1;
-    end
-  end
-
-  always_comb begin
-    rolls_out = 3'(write_fill);
-    for (int s = 0; s < FLIGHT_DEPTH; s++) begin
-      rolls_out = rolls_out + 3'(flight_valid[s]);
     end
   end
 
   // The request is registered, because the lane fetches are granted behind it. The head is
-  // judged a cycle early against every roll now in flight or waiting to write, which covers
-  // all rolls of the next cycle but a new one, and a grant leaves one idle cycle instead.
+  // judged a cycle early against every roll that will still be in flight, which covers all
+  // rolls of the next cycle but a new one, and a head that leaves leaves one idle cycle
+  // instead. A roll writing now is done before the next read.
   always_ff @(posedge clk) begin
     if (reset)
       read_req <= 1'b0;
     else
-      read_req <= !read_grant && queue_fill != 3'd0 && !head_blocked && rolls_out < 3'(WRITE_DEPTH);
+      read_req <= !head_leaves && queue_fill != '0 && !head_blocked;
   end
+
+  assign read_grant = read_req && !write_grant;
 
   // The flag stays set while a later roll of the same user still waits in the queue.
   logic later_roll;
@@ -220,5 +220,11 @@ module afc_slice_roll (
 
   assign clear_valid = write_grant && !later_roll;
   assign clear_user = write_user;
+
+  // no roll is ever lost
+  queue_room_a : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      queue_fill + FILL_BITS'(self_valid) + FILL_BITS'(update_valid) <= FILL_BITS'(QUEUE_DEPTH) + FILL_BITS'(head_leaves))
+    else
+      $error("Roll queue overflow: %0d waiting, self roll %0b, update %0b", queue_fill, self_valid, update_valid);
 
 endmodule

@@ -24,6 +24,24 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# SRAMs of the partitions, typical-only views
+# The partitions' timing views carry their SRAMs' derates. A run that reads the partitions'
+# netlists, as the flat timing does, finds the SRAM cells here and derates them by the
+# corner's role as the partitions' constraints do (1.40 slow, 0.75 fast, 10% the other way).
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128 */fakeram7_64x28}]
+if {[llength $sram_cells] > 0} {
+  set sram_role [expr {[info exists ::SIGNOFF_ROLE] ? $::SIGNOFF_ROLE : ""}]
+  switch -- $sram_role {
+    slow { set sram_early 0.90; set sram_late 1.40 }
+    fast { set sram_early 0.75; set sram_late 1.10 }
+    typical { set sram_early 0.90; set sram_late 1.10 }
+    default { set sram_early 0.75; set sram_late 1.40 }
+  }
+  set_timing_derate -early $sram_early -cell_delay $sram_cells
+  set_timing_derate -late $sram_late -cell_delay $sram_cells
+  set_timing_derate -late $sram_late -cell_check $sram_cells
+}
+
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

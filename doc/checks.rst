@@ -185,12 +185,13 @@ Flat timing
 reads the top's extraction and then each partition's under every instance of it, so
 the top's nets and the partitions' nets join at the partitions' pins and no abstract
 is used. It reports setup and hold WNS and TNS and the three worst endpoints of each,
-and fails on any negative slack. It also fails when a driver that has loads is not
+and fails on negative setup slack and on hold slack under 5 ps. It also fails when a driver that has loads is not
 annotated, or is annotated only in part (a net that a partition's extraction leaves
 open at a pin with no top net to meet it). Drivers of constants and of nets without
 loads are left out. Unconstrained endpoints fail too, except pins held constant and
 input ports that drive nothing. The Liberty files are the kit's LVT and SLVT sets for
-the corner and the SRAMs' typical views, which the constraints derate by corner.
+the corner and the SRAMs' typical views, which the constraints of every level derate by
+corner (1.40 late at the slow corner, 0.75 early at the fast one), the top's included.
 
 Each run also writes its worst setup and hold path with every cell's input pin.
 ``worst_paths.py`` (``make worst-paths``, after the flat runs) gives for each level the

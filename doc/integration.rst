@@ -408,8 +408,8 @@ with KLayout and checks its top cell, its outline against the LEF and each parti
 layout and count. Then, for each mode and corner, sta times the netlist with its
 parasitics and the partitions' Liberty views, and openroad times the block's LEF and
 Liberty view alone under a wrapper, each with the hand-off SDC and propagated clocks. A
-view that does not load, a negative slack, a path group with no path or an
-unconstrained endpoint fails the check. The 64 constant chip bits are the only endpoints
+view that does not load, a negative setup slack, a hold slack under 5 ps, a path group
+with no path or an unconstrained endpoint fails the check. The 64 constant chip bits are the only endpoints
 accepted without a path, and only because the netlist run finds each of them tied to a
 constant. Reports go to ``build/handoff/STEPPING/check``. ``make handoff-check-selftest``
 gives the check an SDC without the sample port's delays, one whose chip output hold

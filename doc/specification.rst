@@ -337,7 +337,7 @@ of it, which the flow padded to 15 ps like any functional path (``runs/hold-cell
 Release 1.1 stitches the chains again once the tree stands, leaf by leaf, repairs the
 scan inputs in a shift pass of their own at 5 ps, lets hold repair use the kit's delay
 cells and pad only the ends that miss its margin, and ends with a hold ECO at 10 ps on
-the routed layout's own extraction.
+the routed layout's own extraction, which stops the flow if an end is left under 5 ps.
 
 .. list-table::
    :header-rows: 1

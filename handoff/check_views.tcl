@@ -139,10 +139,11 @@ foreach side {max min} {
   }
   lassign $worst slack endpoint
   set check [expr { $side eq "max" ? "setup" : "hold" }]
-  set verdict [expr { $slack < 0 ? "VIOLATED" : "met" }]
+  set least [expr { $side eq "max" ? 0.0 : 5.0 }]
+  set verdict [expr { $slack < $least ? "VIOLATED" : "met" }]
   say [format "%s %s: %d path groups, worst %.2f ps at %s (%s)" \
     $::env(CHECK_LABEL) $check [llength $groups] $slack $endpoint $verdict]
-  if { $slack < 0 } {
+  if { $slack < $least } {
     set failed 1
   }
 }

@@ -135,8 +135,10 @@ if { [catch {
   if { $setup_worst < 0 } {
     lappend failures "setup slack $setup_worst ps"
   }
-  if { $hold_worst < 0 } {
-    lappend failures "hold slack $hold_worst ps"
+  # Hold must keep 5 ps beyond the 8 ps uncertainty, as sign-off asks of each level.
+  set hold_least [expr { [info exists ::env(HOLD_LEAST)] ? $::env(HOLD_LEAST) : 5.0 }]
+  if { $hold_worst < $hold_least } {
+    lappend failures "hold slack $hold_worst ps, under $hold_least ps"
   }
 
   # Unconstrained endpoints: constants and ports that drive nothing are explained

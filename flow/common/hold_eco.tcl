@@ -189,8 +189,8 @@ foreach name [dict keys $old] {
 if { [clock_tree] ne $tree_before } {
   utl::error FLW 960 "The hold ECO changed the clock tree."
 }
-if { $after < 0 } {
-  utl::error FLW 961 "Hold still fails after the ECO: $after ps."
+if { $after < 5 } {
+  utl::error FLW 961 "Hold is still under 5 ps after the ECO: $after ps."
 }
 
 # Fill, supplies and a clean route

@@ -2217,6 +2217,10 @@ module afc_tb;
     start_samples(real'(CROWDED_PASS));
     wait_words(first_word + ROLL_PASS + 1);
     sent_cycle = history_cycle[first_word + ROLL_PASS];
+    foreach (crowded[n])
+      if (users_state[crowded[n]].groups < ROLL_PASS - 1)
+        fail($sformatf("user %0d had %0d chip groups when the sixteen were due at 4096 chips", crowded[n],
+                       users_state[crowded[n]].groups));
     while (cycle < sent_cycle + 2)
       @(posedge core_clk);
     for (int lane = 0; lane < 4; lane++)

@@ -2153,7 +2153,7 @@ module afc_tb;
     prefill(64, 4.0);
 
     // One one-path user in every lane, user 115 first with the words of the case that failed.
-    // The others sweep their lead from -2 to 3 cycles, and three more have lead 0.
+    // The others sweep their lead from -2 to 3 cycles, three of them at lead 0.
     users.push_back(global_user(3, 0, 7));
     restart_words.push_back(28'(-1897469));
     leads.push_back(0);
@@ -2273,7 +2273,8 @@ module afc_tb;
     expect_words(0, ALL_USERS);
     check_counters("sixteen self rolls", 1 << 16);
 
-    // A 500-cycle burst fails as a 2000-cycle one does, and costs a quarter of the time.
+    // The burst is 500 cycles, since the queue is full from its first updates on and a longer
+    // one only costs time.
     core_reset(CORE_RESET_MIN);
     prefill(64, 4.0);
     starved_rolls(2, 500);

@@ -68,7 +68,8 @@ equiv-placed-afc_slice: afc_slice-netlist
 	  EQUIV_NETLIST=$(call results,afc_slice)/3_place.v
 
 # Landing checks
-ci: model-test bench flow-ci early check-floorplan equiv-placed-afc_slice check-scripts-selftest
+ci: model-test bench flow-ci early check-floorplan equiv-placed-afc_slice check-scripts-selftest \
+  check-roll-queue check-roll-queue-selftest stress-roll-queue
 
 # Every level through the sign-off command
 # Partitions come first, side by side, since the top reads their layouts, their

@@ -142,13 +142,16 @@ empty. A roll of one user behind another still waits up to six cycles at the hea
 the queue has six entries. A self roll costs the lanes a few cycles once every 4096
 chips of a user.
 
-``make prove-roll-queue`` proves that no roll finds the queue full. It drives the roll
+``make check-roll-queue`` checks that no roll finds the queue full. It drives the roll
 unit alone with any traffic that keeps these rates: slot-end updates at least three
 cycles apart, a restart at least 40 cycles after the last, a slot end of a user at least
 12 cycles after any update of that user and a restart at least two, and self rolls only
-as the slice grants them, for users without a roll pending. The proof uses 16 user ids,
-more than the queue and the pipeline can hold at once. With slot ends allowed in
-consecutive cycles the proof must fail (``make prove-roll-queue-selftest``).
+as the slice grants them, for users without a roll pending. It uses 16 user ids, more
+than the queue and the pipeline hold at once, and covers the first 40 cycles from reset.
+With slot ends allowed in consecutive cycles it must fail (``make
+check-roll-queue-selftest``). ``make stress-roll-queue`` runs random traffic at the same
+rates for millions of cycles. A proof for every cycle (``make prove-roll-queue``) has not
+finished (run roll-1).
 
 Loop partition
 ~~~~~~~~~~~~~~

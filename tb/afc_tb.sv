@@ -2204,8 +2204,12 @@ module afc_tb;
 
   // Sixteen one-path users of a slice start in the same pass, so that all sixteen reach 4096
   // chips in the same pass. Four slot ends of the slice's users follow that pass's word.
+  // Three one-path users in each lane of the other slices start with them and get no update.
+  // Their twelve restarts and twelve self rolls are the only rolls those slices queue, so the
+  // self rolls come in at each of the six queue positions twice.
   task automatic crowded_rolls(int slice);
     int crowded [$];
+    int rolled [$];
     int first_word;
     longint sent_cycle;
     for (int ctx = 0; ctx < 4; ctx++)
@@ -2213,21 +2217,29 @@ module afc_tb;
         crowded.push_back(global_user(slice, lane, ctx));
         user_start(crowded[crowded.size() - 1], random_word(), 6'(1 << $urandom_range(5)), 60'd0);
       end
+    rolled = crowded;
+    for (int other = 0; other < 4; other++)
+      if (other != slice)
+        for (int ctx = 0; ctx < 3; ctx++)
+          for (int lane = 0; lane < 4; lane++) begin
+            rolled.push_back(global_user(other, lane, ctx));
+            user_start(rolled[rolled.size() - 1], random_word(), 6'(1 << $urandom_range(5)), 60'd0);
+          end
     first_word = history.size();
     start_samples(real'(CROWDED_PASS));
     wait_words(first_word + ROLL_PASS + 1);
     sent_cycle = history_cycle[first_word + ROLL_PASS];
-    foreach (crowded[n])
-      if (users_state[crowded[n]].groups < ROLL_PASS - 1)
-        fail($sformatf("user %0d had %0d chip groups when the sixteen were due at 4096 chips", crowded[n],
-                       users_state[crowded[n]].groups));
+    foreach (rolled[n])
+      if (users_state[rolled[n]].groups < ROLL_PASS - 1)
+        fail($sformatf("user %0d had %0d chip groups when it was due at 4096 chips", rolled[n],
+                       users_state[rolled[n]].groups));
     while (cycle < sent_cycle + 2)
       @(posedge core_clk);
     for (int lane = 0; lane < 4; lane++)
       pilot(global_user(slice, lane, 1), $urandom_range(5), $urandom_range(1), 1'b1, 1'b0, random_symbol(),
             random_symbol());
     pilot_idle();
-    expect_served(crowded, 40, 32, "sixteen self rolls and four slot ends in one pass");
+    expect_served(rolled, 40, 32, "self rolls in every slice and four slot ends in one pass");
     stop_samples();
   endtask
 

@@ -283,6 +283,9 @@ the pin for the SoC's wire and setup. Every minimum is 0, so data at an input mu
 change before the mean arrival, and an output changes no earlier than that. Both modes
 also take 27 ps of setup and 8 ps of hold uncertainty, 5% early and late derates on
 cells and wires, a BUFx4_ASAP7_75t_L driving every input and 4 fF on every output.
+The SRAMs inside the partitions keep their derates by corner (section Timing budgets of
+the specification) in the partitions' Liberty views, so the hand-off SDC carries no
+SRAM derate of its own.
 
 .. list-table::
    :header-rows: 1

@@ -940,17 +940,17 @@ specification's limits hold as a goal on ``die_area_um2`` at each level (at most
    :header-rows: 1
 
    * - Level
-     - Core (um), release 1.2
-     - Die (um), release 1.2
-     - Utilization, routed (runs release-1, release-2, release-4)
+     - Core (um), release 1.2 and main
+     - Die (um), release 1.2 and main
+     - Utilization, routed (runs release-1, release-2, release-4, signoff-3)
    * - ``afc_slice``
      - 322.110 x 46.170
      - 323.190 x 47.250 (1.0 and 1.1: 336.096 x 47.250)
-     - 51.8% in 1.0, 49.8% in 1.1, 51.79% in 1.2 (target 52%, held to 51.5% to 52%)
+     - 51.8% in 1.0, 49.8% in 1.1, 51.79% in 1.2, 51.82% on main (target 52%, held to 51.5% to 52%)
    * - ``afc_loop``
      - 73.062 x 199.800
      - 74.142 x 200.880 (1.0 and 1.1: 75.114 x 200.880)
-     - 53.6% in 1.0, 53.0% in 1.1, 53.76% in 1.2 (target 54%, held to 53.5% to 54%)
+     - 53.6% in 1.0, 53.0% in 1.1, 53.76% in 1.2 and on main (target 54%, held to 53.5% to 54%)
    * - ``afc_top``
      - 417.258 x 211.140
      - 418.338 x 212.220 (1.0 and 1.1: 432.216 x 212.220)

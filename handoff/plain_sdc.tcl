@@ -124,6 +124,11 @@ foreach kind {get_ports get_clocks get_pins get_cells get_nets all_inputs all_ou
 interp alias $recorder set_input_delay {} port_delay set_input_delay input
 interp alias $recorder set_output_delay {} port_delay set_output_delay output
 interp alias $recorder at_mean_arrival {} mean_arrival
+
+# The top's constraints derate the partitions' SRAM cells only in a run that loads them.
+# The hand-off times the partitions through their own views, which carry those derates,
+# so no SRAM cell is found here and the derate is left out.
+interp eval $recorder { proc get_lib_cells { args } { return {} } }
 interp eval $recorder { proc unknown { args } { error "not a known constraint: [lindex $args 0]" } }
 
 # The sign-off command's script is never read, since mean_arrival stands for it

@@ -693,6 +693,50 @@ a row covers three levels, its figures are given as slice / loop / top.
      - n/a
      - n/a
      - n/a
+   * - roll-1
+     - 39a4a11
+     - afc_slice
+     - synthesis, the mended roll unit (six entries)
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - not run
+     - 22,535
+     - 3,630 (synthesis's 6,614.6 less 2,984.5 of SRAMs)
+   * - signoff-3
+     - 6721eea
+     - afc_slice / afc_loop / afc_top
+     - make signoff from a clean checkout, SIGNOFF PASS at all five configurations
+     - +51.2 / +33.1 / +100.9
+     - 0
+     - +8.9 / +9.1 / +13.8
+     - none
+     - 0
+     - 26,053 / 13,087 / 8,631
+     - 4,655 / 2,174 / 1,207
+   * - signoff-3
+     - 6721eea
+     - afc_loop_b / afc_top_b
+     - as above, SIGNOFF PASS at both
+     - +33.0 / +126.8
+     - 0
+     - +9.1 / +13.8
+     - none
+     - 0
+     - 13,087 / 8,631
+     - 2,174 / 1,207
+   * - signoff-3
+     - 6721eea
+     - afc_slice / afc_loop / afc_top flat
+     - project's flat timing in the same run, 2 modes x 3 corners, SRAMs derated at the top (B alike)
+     - +51.0 / +24.1 / +24.1
+     - 0
+     - +9.0 / +9.1 / +9.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records: ``sizing.rst`` (synth-1, sizing-48 and the choice of USERS),
 ``place-1.rst``, ``place-2.rst``, ``route-4.rst``, ``route-7.rst``, ``signoff-1.rst``
@@ -701,5 +745,6 @@ signoff-2b, the second run of B's top, and the hand-off views), ``release-1.rst`
 (the release runs of A and B), ``hold-cells-1.rst`` (the hold cells of release 1.0 and
 the trials hold-1 to hold-10), ``release-2.rst`` (release 1.1), ``outline-1.rst`` (the
 trials outline-1 to outline-8), ``release-3.rst`` (the first release run of 1.2),
-``late-1.rst`` (the trials late-1 to late-4, context-1 and context-2) and
-``release-4.rst`` (release 1.2).
+``late-1.rst`` (the trials late-1 to late-4, context-1 and context-2),
+``release-4.rst`` (release 1.2) and ``roll-1.rst`` (the roll unit's mend, its checks and
+the sign-off run signoff-3).

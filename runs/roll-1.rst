@@ -201,6 +201,36 @@ sign-off's layout and timing checks. Sign-off's lock, design, bench, coverage an
 checks were run again at 2e0962b on all five configurations (below), and a dry run of
 the landing checks (``.ci/run``, empty HOME) passed on 6721eea in about 50 minutes.
 
+Bench, coverage and mutants at 2e0962b (``signoff run ... --only
+lock,design,bench,coverage,mutants`` on a clean clone, with B's sources made first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - lines, branches
+     - mutants, all and control
+     - bench runs' time
+   * - afc_slice
+     - 99.8%, 99.9%
+     - 93.3%, 95.0% (survivors #10, #12, #93)
+     - 49 s
+   * - afc_loop
+     - 100.0%, 100.0%
+     - 96.7%, 95.0% (survivors #14, #107)
+     - 50 s
+   * - afc_top
+     - 99.9%, 99.9%
+     - 100.0%, 100.0% (none)
+     - 58 s
+   * - afc_loop_b, afc_top_b
+     - loop 100.0%, 100.0%; top 99.9%, 99.9%
+     - loop 96.7%, 95.0% (survivors #16, #107, the loop's #14 and #107 of A); top 100.0%, 100.0%
+     - 45 s and 57 s
+
+Sign-off's gate-level runs of the bench (gatesim) were not repeated at 2e0962b; they
+passed in signoff-3 with the bench of 6721eea.
+
 The hand-off views of signoff-3's layouts (``make handoff``, ``make handoff STEPPING=b``,
 ``make handoff-check`` for each stepping and ``make handoff-check-selftest``) met at
 every mode and corner; the least hold at the top's ports is +9.23 ps at

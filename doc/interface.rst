@@ -300,7 +300,11 @@ A six-path user takes 24 cycles. The next user, and the next pass, follow withou
 idle cycle when their fetch is ready. The buffer write of a new word takes one cycle,
 in which the lanes do not read. The next pass takes the newest word written to the chip
 buffers by the edge at which the last chip of the current pass enters derotation stage 1
-(Lishui-AFC specification, section Slice).
+(Lishui-AFC specification, section Slice): eight edges before that chip enters the top
+output register, one more for each buffer-write cycle that holds it. If the user that
+would open the next pass is made inactive in the last cycles of the pass, the pass ends
+only after the lane has chosen its next user again, in the first cycle without a buffer
+write, and takes the newest word written by then.
 
 Before it derotates a user the lane fetches the user's frequency word w and phase base
 B from the slice SRAMs (both at the local id, in one cycle). At the grant the lane

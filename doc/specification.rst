@@ -110,19 +110,27 @@ its fetch rather than start a user with stale data.
    * - Edge
      - Derotation stage
    * - 1
-     - sample index and the chip's sine and cosine registered
+     - pass word, path delay and the chip's sine and cosine registered
    * - 2
-     - chip buffer read
+     - sample index, with the delay subtracted, registered
    * - 3
-     - buffer word registered
+     - chip buffer read
    * - 4
-     - sample byte selected and registered
+     - buffer word registered
    * - 5
-     - complex multiply, lane output register
+     - sample byte selected, recoded and registered
    * - 6
-     - slice output register
+     - four products registered
    * - 7
+     - lane output register
+   * - 8
+     - slice output register
+   * - 9
      - top output register at the chip pins
+
+Stages 1 and 2 hold in a buffer-write cycle, so a chip enters the top output register
+eight edges after it enters stage 1, one more for each buffer-write cycle while it is in
+stage 1 or 2.
 
 The roll unit keeps each user's phase continuous across a slot boundary. A frequency
 update makes the owning lane note how many chips it has derotated in the slot (n_end)
